@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by readers who had no part in it, and each
+finding was worked through with a concrete failing case. A second review of the plan added the cases R2-1 to
+R2-5. The table gives each finding, its fix and the test or run that covers it. Bench runs are named by their
+``+test`` argument (see :doc:`verification`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - With ``m_axis_tready`` only registered, a transfer is seen a cycle late, so tready 0, 1, 1 repeats a
+       pixel and 1, 0 drops one. A credit then circulates in latency + 2 cycles and a buffer of pipeline depth
+       limits the rate to 0.95 to 1.00 Gpixel/s.
+     - ``m_axis_tready`` drives the output load and the buffer read directly. Credits return through a
+       registered copy of the transfer, and the buffer holds latency + 3 entries.
+     - ``tready_random`` (lost and repeated pixels); ``workload`` (``FIGURE gpixels_per_s``)
+   * - DR-2
+     - high
+     - A 128-line panel has four grid rows, so the first window of the next frame needs a cell that is filtered
+       only after the last pixel, and either a stale cell is read or the rate falls.
+     - Minimum height 160, five grid rows.
+     - ``min_panel``: back-to-back 128 x 160 frames with a luma step, the gap measured
+   * - DR-3
+     - high
+     - The last grid rows of a frame are filtered in the next frame, after the active copy has switched to the
+       next frame's kernel, range table and size.
+     - The filter takes its own copy when it starts a frame and holds it until the frame's last word.
+     - ``cfg_change``: kernel, range table and size committed between back-to-back frames
+   * - DR-4
+     - high
+     - Clock gates enabled only by valid or write strobes give no edge during a synchronous reset, so pointers,
+       credits and counters keep unknown values after power-up.
+     - Every clock gate is held open while its domain is in reset.
+     - four-state reset simulation; ``reset_clk`` and ``reset_ring``
+   * - DR-5
+     - high
+     - White text on a dark page reads the range table where a narrow kernel is zero on every tap, so the
+       normalization divides by zero.
+     - Range weights read as at least 1, tap weights are rounded up, and D = 0 gives a gain of 1.0.
+     - ``extreme``: white on black and blue on white with a narrow range table
+   * - DR-6
+     - medium
+     - The ring cannot stall, and a write during a pending commit either tears the loaded configuration or is
+       lost silently.
+     - Staging writes are refused while a commit is pending, and a sticky refused bit is set.
+     - ``ring``: writes in every cycle of the pending window
+   * - DR-7
+     - high
+     - A reset registered once lets ``s_axis_tready`` stay high in the cycle before the logic resets.
+     - Two reset stages, the first for the port handshakes and the second for the logic.
+     - ``reset_clk``, ``reset_ring``: reset in each cycle of a transfer
+   * - DR-8
+     - low
+     - Curve point 3.0 with ratio 1.5 gives 4.0, which wraps to 0 in U2.10.
+     - The scaled gain saturates to 0 and 4095.
+     - ``extreme``: ratio 2047 with curve points 0 and 4095
+   * - DR-9
+     - low
+     - A core sized on the first synthesis grows when the flops are swapped to scan flops, from 51.8% to about
+       54.4%.
+     - The core is sized with every flop counted as a scan flop.
+     - floorplan check in CI on the placed design
+   * - DR-10
+     - not taken
+     - The locked cell limit allows three times the planned size.
+     - None. The limit is a ceiling, and the planned 50,000 cells set the tap count and the outline.
+     - synthesis cell count in runs/
+   * - DR-11
+     - not taken
+     - The locked limits have no bound on insertion delay and skew.
+     - None. The sign-off command counts only the block's own registers, so the project's own script
+       measures both at SS over every sink, SRAM clock pins included.
+     - own clock-tree script (after the clock tree is built)
+   * - R2-1
+     - high
+     - A commit made before the first frame after reset, or in vertical blanking after the gap, waited for a
+       last line that a frame of another height never reaches, so it stayed pending and staging writes were
+       refused for good.
+     - A pending commit is loaded whenever no frame is open, including after reset and while waiting for a
+       frame, and a TUSER that ends a frame early loads it too.
+     - ``ring``: commit before the first frame with another height, commit in blanking
+   * - R2-2
+     - high
+     - With ``s_axis_tready`` computed from registered inputs, the first pixel of a back-to-back next frame is
+       accepted a cycle before the gap starts.
+     - ``s_axis_tvalid`` and ``s_axis_tlast`` feed the next state of the ``s_axis_tready`` flop.
+     - ``min_panel`` and ``cfg_change`` offer the next frame's first pixel in the cycle after the last one
+   * - R2-3
+     - high
+     - The port flop passed the first byte after a ring reset to a parser still in reset, so the packet was
+       misread.
+     - Two ring input registers without reset, matching the reset stages; a node forwards in three cycles.
+     - ``reset_ring``: a packet in the first cycle after the reset ends
+   * - R2-4
+     - high
+     - After a size change the first frame read a grid packed for the old width.
+     - A grid is valid only for a frame of the size it was measured at; otherwise the frame gets gain 1.0.
+     - ``cfg_change``: the frame after a size change equals its input
+   * - R2-5
+     - high
+     - At 128 x 160 the word that ends grid row 1 also holds row 2, which is filtered after the last pixel, so
+       the next frame's first lines read a stale word.
+     - The filter writes a partial word at the end of every grid row and writes it again when full.
+     - ``min_panel``: 128 x 160 back to back, bit-exact

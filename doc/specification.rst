@@ -1,0 +1,493 @@
+Shale-BLC specification
+=======================
+
+Shale-BLC is the local-contrast backlight compensation engine of a display
+pipe. It receives RGB pixels at one pixel per clock, measures a smoothed
+block-mean luma grid of every frame, and corrects the next frame with a gain
+that depends on the position of each pixel and on its own luma. Dark regions
+are brightened more than highlights, so the backlight controller can dim
+deeper while perceived contrast holds. The block is hardened as one flat ASAP7
+macro, ``shale_blc``, with a compute clock of 941 ps (1.0625 GHz) and a
+register-ring clock of 100 MHz.
+
+While frame N streams through, the statistics branch forms the luma of every
+pixel, reduces it to 4 x 4 block means and then to 32 x 32 cell means, filters
+the cells with a 5 x 5 bilateral filter and writes the result, the base grid,
+into one of two grid buffers. Frame N+1 is corrected from that grid. The
+correction path never stalls, and its latency from input to output is fixed.
+
+The ports, the register map and the ring protocol are given in
+:doc:`interface`. This document defines the function bit-exactly, the frame
+and configuration behaviour, the resets, the clocking and the floorplan. The
+reference model (``model/shale_blc_model.v``) implements the function and the
+frame rules of this document, and the RTL must match it on every output pixel.
+
+Number formats
+--------------
+
+All arithmetic is on unsigned integers unless a value is stated to be signed.
+``>>`` is a shift that rounds toward minus infinity (an arithmetic shift for
+signed values). ``/`` is integer division with truncation, and is only used on
+non-negative operands. ``clamp(v, lo, hi)`` limits v to the closed range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - range
+   * - pixel component (R, G, B)
+     - 10-bit integer
+     - 0 to 1023
+   * - luma Y, cell mean, base value
+     - 10-bit integer
+     - 0 to 1023
+   * - curve point, cell gain, pixel gain
+     - U2.10 (12 bits, 1024 is a gain of 1.0)
+     - 0 to 4095
+   * - dimming ratio
+     - U1.10 (11 bits)
+     - 0 to 2047
+   * - range, spatial and kernel table entries
+     - U0.8 (8 bits)
+     - 0 to 255
+   * - panel width W
+     - pixels, multiple of 4
+     - 128 to 1440
+   * - panel height H
+     - lines, multiple of 4
+     - 160 to 3200
+
+Frames
+------
+
+Pixels arrive in raster order. The first pixel of a frame carries TUSER and
+the last pixel of each line carries TLAST. The panel size in force for a frame
+is the active width W and height H of the configuration loaded for it.
+
+The grid has ``cols = (W + 31) >> 5`` columns and ``rows = (H + 31) >> 5``
+rows, so 4 x 5 cells at the smallest panel and 45 x 100 at 1440 x 3200.
+Cell (i, j) is row i and column j. The cells of the last column and the last
+row cover fewer than 32 pixels when W or H is not a multiple of 32.
+
+A frame is well formed when it starts with TUSER, has exactly H lines, and
+every line has exactly W pixels. Only a well-formed frame produces a grid that
+later frames use. A pixel that is not well placed is still corrected, and its
+position is defined in `Frame control`_.
+
+Luma
+----
+
+For every pixel::
+
+    Y = (54 * R + 183 * G + 19 * B + 128) >> 8
+
+The weights add to 256, so Y is at most 1023.
+
+Block and cell means
+--------------------
+
+The picture is divided into 4 x 4 blocks. Block (p, q) holds the pixels with
+``4p <= y < 4p + 4`` and ``4q <= x < 4q + 4``. Its mean is::
+
+    S  = sum of Y over the 16 pixels
+    M  = (S + 8) >> 4
+
+A cell holds the 8 x 8 blocks with ``8i <= p < 8i + 8`` and
+``8j <= q < 8j + 8`` that lie inside the panel. With ``n`` blocks present
+(64 inside the panel, fewer at the right and bottom edges)::
+
+    T    = sum of M over the n blocks
+    C    = (T + (n >> 1)) / n
+
+Edge cells are therefore averaged over the blocks that are present, not
+padded.
+
+Bilateral filter
+----------------
+
+The filter smooths the cell means into the base grid while keeping edges. For
+cell (i, j) with centre value ``c0 = C(i, j)``, every neighbour (i + di,
+j + dj) with ``-2 <= di, dj <= 2`` that lies inside the grid contributes.
+Neighbours outside the grid are left out. The kernel has six entries, chosen
+by the distance class of the offset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class k
+     - offsets (|di|, |dj|)
+   * - 0
+     - (0, 0)
+   * - 1
+     - (0, 1), (1, 0)
+   * - 2
+     - (1, 1)
+   * - 3
+     - (0, 2), (2, 0)
+   * - 4
+     - (1, 2), (2, 1)
+   * - 5
+     - (2, 2)
+
+For each contributing neighbour with value v::
+
+    r   = max(range[|v - c0| >> 4], 1)
+    w   = kernel[k] * r                       (16 bits)
+    num = num + w * v                         (31 bits over 25 taps)
+    den = den + w                             (21 bits)
+
+and the base value is::
+
+    B(i, j) = c0                              if den = 0
+    B(i, j) = (num + (den >> 1)) / den        otherwise
+
+The result is a weighted mean of 10-bit values and is at most 1023. The
+filter uses its own copy of the kernel, the range table and the panel size,
+taken when it starts a frame (see `Frame control`_).
+
+Per-cell gain
+-------------
+
+The curve has 33 points, ``curve[0]`` to ``curve[32]``, at base values 0, 32,
+64 up to 1024. The gain of a cell with base value b is interpolated between
+the two points around it, and then scaled toward 1.0 by the dimming ratio::
+
+    k     = b >> 5                            (0 to 31)
+    f     = b & 31
+    d     = curve[k + 1] - curve[k]           (signed)
+    g     = curve[k] + ((d * f + 16) >> 5)    (0 to 4095)
+    e     = g - 1024                          (signed)
+    g'    = clamp(1024 + ((e * ratio + 512) >> 10), 0, 4095)
+
+A ratio of 1024 leaves the curve as written and a ratio of 0 gives a gain of
+exactly 1.0. The clamp matters at large ratios: a curve point of 3.0 with a
+ratio of 1.5 would give 4.0, which does not fit U2.10, and is read as
+4095/1024.
+
+Per-pixel gain
+--------------
+
+Each output pixel is corrected with a weighted mean of the gains of the
+``TAPS_X`` x ``TAPS_Y`` cells around it. ``TAPS_X`` and ``TAPS_Y`` are 3 or 4
+each and are fixed at synthesis (see `Sizes and margins`_).
+
+The centre of cell column j is at pixel ``32j + 16``. For a pixel at column x,
+the tap columns are::
+
+    c0      = floor((x + 16 - 16 * TAPS_X) / 32)
+    c_t     = c0 + t                          for t = 0 .. TAPS_X - 1
+    dx_t    = |x - (32 * c_t + 16)|
+    sx_t    = spatial[dx_t]   if dx_t <= 63, else 0
+
+The rows follow the same rule with y, ``TAPS_Y`` and ``sy``. With four taps
+the distances run from 0 to 64, and the tap at distance 64 has weight 0. With
+three taps they run from 0 to 48.
+
+A tap outside the grid takes the cell at the nearest edge,
+``(clamp(r, 0, rows - 1), clamp(c, 0, cols - 1))``, while its distance is
+still computed from the unclamped position. The base value b and the gain g'
+of the cell give the tap's weight::
+
+    rw   = max(range[|Y - b| >> 4], 1)
+    w    = (sx * sy * rw + 255) >> 8          (16 bits)
+    N    = sum of w * g' over the taps        (32 bits)
+    D    = sum of w over the taps             (20 bits)
+
+and the pixel gain is::
+
+    G    = 1024                               if D = 0
+    G    = min((N + (D >> 1)) / D, 4095)      otherwise
+
+The weight is rounded up, so that a tap whose three factors are non-zero
+never has weight 0. For every position at least one column tap and one row tap
+lie closer than one cell, so a configuration whose spatial entries 0 to 31 are
+non-zero never gives D = 0. The rule for D = 0 applies to configurations
+outside that. A text pixel far from every base value (white text on a dark
+page) reads the range table at its last entries, which are 0 for a narrow
+range kernel; it then gets weight from the minimum range weight of 1 and is
+corrected with the mean gain of its neighbourhood.
+
+Output
+------
+
+Each component is multiplied by the pixel gain, rounded to nearest and
+saturated::
+
+    R' = min((R * G + 512) >> 10, 1023)
+
+and likewise for G and B. TUSER and TLAST leave with their pixel unchanged.
+When the grid is not valid for the frame (see `Grid validity`_), G is 1024 for
+every pixel of the frame, so the output equals the input.
+
+Grid store
+----------
+
+Two grids are kept, each in three ``fakeram_256x64`` macros. A grid is packed
+continuously, six 10-bit cells to a 64-bit word: cell ``n = i * cols + j`` is
+in word ``n / 6`` at bits ``10 * (n % 6) + 9`` to ``10 * (n % 6)``, and bits
+63 to 60 are zero. Word w of grid g is in macro ``3g + (w % 3)`` at address
+``w / 3``. A grid of 45 x 100 cells takes 750 words, 250 in each macro.
+Continuous packing is needed because rows padded to eight words (800 words)
+would not fit. The hardware steps cell, word and macro indices with counters,
+and builds no divider by 6, by 3 or by the grid width.
+
+The filter writes grid ``f % 2`` during frame f, counted from reset, and frame
+f + 1 reads it. When a filter write and an upsampler read meet on one macro in
+one cycle, the write wins and the read is issued again in the next cycle. The
+upsampler has at least 32 cycles for every column it loads, so a retry costs
+no throughput.
+
+The filter writes each word when its sixth cell is ready, and also when the
+last cell of a grid row is ready, even if the word is not full. The next row
+then completes the word, and it is written again with all its cells. Without
+the early write, the word that holds the end of row r and the start of row
+r + 1 is written only after row r + 1 is filtered. At 128 x 160 that is word
+1, which holds row 1, columns 2 and 3, and is needed by the first lines of
+the next frame before the last grid row is filtered.
+
+Grid validity
+-------------
+
+A grid is valid for frame N + 1 when frame N was well formed and its panel
+size equals the active size of frame N + 1. A grid
+measured at another size is packed for another number of columns, so a frame
+after a size change, the first frame after reset and the frame after a
+malformed frame are all passed with a gain of exactly 1.0.
+
+Statistics memories
+-------------------
+
+The row accumulator (``fakeram7_256x32``) holds the running sums of two 4 x 4
+blocks in each word, 14 bits each, at addresses 0 to 179 for the 360 blocks
+of a 1440-pixel line. It is read and written once for every eight pixels. On
+the fourth line of a block row the block means are formed and added to a cell
+sum, which is kept at addresses 192 to 236, one for each grid column. The
+cell sum is at most 64 x 1023, 16 bits. At the last line of a cell row (or of
+the frame) each cell mean is divided out and packed into the window memory.
+
+The window memory (``fakeregfile_64x64``, one read and one write port) keeps
+eight grid rows of eight words each as a circular buffer, six cells to a word
+as in the grid store. Grid row i is at words ``8 * (i % 8)`` to
+``8 * (i % 8) + 7``. The downsampler writes it and the filter reads it. The
+filter works on row i once row i + 2 is in the buffer (or once the frame's last
+row is), and it finishes row i before the downsampler writes row i + 6, which
+would overwrite row i - 2. The filter needs at most 25 cycles for the taps and
+12 for the division of each cell, and a grid row is measured over 32 lines of
+at least 128 pixels, so it keeps up with a margin of about one hundred.
+
+Upsampler window
+----------------
+
+The upsampler keeps a window of ``TAPS_Y`` rows by ``TAPS_X + 1`` columns of
+cells, each with its base value and gain. ``TAPS_X`` columns are in use and
+the last one is loaded for the next step. A new column enters every 32
+pixels, at x = 32 * m + 16 with four taps and at x = 32 * m with three, and
+the column after it is then loaded from the grid store, its gains computed by
+one interpolator that all cells share. The first window of the next line is
+loaded during the current line, so a line starts with no wait. The first
+window of a frame is loaded in the gap before the frame starts.
+
+A line that ends early (TLAST before W pixels) can leave the next line's
+window unloaded. ``s_axis_tready`` is then held low until it is loaded. This
+is the only case in which a frame's pixels wait for the upsampler.
+
+Frame control
+-------------
+
+``frame_ctl`` counts x and y from the accepted pixels. A pixel with TLAST
+ends its line; the next pixel starts the next line at x = 0. A line longer
+than W keeps counting x (saturating at 2047), and the extra pixels use the
+edge column. A frame is open from its first pixel until one of:
+
+* the pixel with TLAST on line H - 1 is accepted (the frame is complete), or
+* a pixel with TUSER is accepted while the frame is open (the old frame ends
+  incomplete, and the pixel starts a new frame).
+
+While no frame is open the block is in the gap, and every pixel then starts a
+frame, with or without TUSER. A frame that starts without TUSER is not well
+formed.
+
+The last pixel of a frame is predicted from the position counters and the
+incoming TLAST, so ``s_axis_tready`` is low in the cycle after that pixel is
+accepted. ``s_axis_tvalid`` and ``s_axis_tlast`` feed the next-state logic of
+the ``s_axis_tready`` flop for this reason. A registered valid would let the
+first pixel of the next frame in one cycle before the gap starts, and the
+pipeline cannot hold it for the gap without breaking the latency limit.
+
+In the gap, with ``s_axis_tready`` low, the block:
+
+1. loads a pending commit into the active configuration,
+2. hands the finished grid to the reader, decides its validity, and starts
+   the next frame's filter on the other grid once the old frame's tail is
+   filtered,
+3. loads the first window of the new frame, computing its gains.
+
+``s_axis_tready`` then rises, at most 32 cycles after the last pixel of the
+old frame. While it waits for the next frame, a commit that arrives makes
+``s_axis_tready`` fall again and the gap steps run again, so a commit made in
+vertical blanking applies to the next frame. A commit made while a frame is
+open applies at the end of that frame. After ``rst_n`` the block starts in
+the gap, so a commit made before the first frame applies to it.
+
+A pixel with TUSER that arrives while a frame is open ends that frame at once.
+A pending commit is loaded with it, and the new frame is passed with a gain of
+1.0, because the previous frame was not complete. The commit therefore never
+waits for a last line that the new stream does not have.
+
+The filter keeps its own copy of the kernel, the range table, the panel size
+and the destination grid. It takes the copy when it starts a frame, which is
+when it has finished the previous frame and the frame has started, and holds
+it until the frame's last grid word is written. The last grid rows of a frame
+are filtered after its last pixel, up to about 5,400 cycles into the next
+frame at 1440 x 3200, while the active copy may already hold the next frame's
+configuration. A frame whose grid cannot be valid for the next frame, because
+it ended incomplete or because the next frame has another size, abandons its
+filter at the next frame's first pixel.
+
+Pipeline and latency
+--------------------
+
+Latency is counted from the cycle a pixel is accepted at ``s_axis`` to the
+cycle it is presented on ``m_axis`` with ``m_axis_tready`` high. It is the
+same for every pixel and must not exceed 24 cycles. The stages planned at the
+start were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - input port register
+     - 1
+   * - luma
+     - 1
+   * - range index, table reads, spatial weights
+     - 2
+   * - tap weights
+     - 2
+   * - numerator and denominator sums
+     - 3
+   * - division N / D, two quotient bits a stage
+     - 6
+   * - R, G, B times gain, rounding, saturation
+     - 2
+   * - output buffer bypass and port register
+     - 1
+   * - total
+     - 18
+
+The normalization is a restoring division with twelve quotient bits, since
+the gain is a weighted mean of gains of at most 4095 and so needs no more.
+The RTL's measured latency is given in the README.
+
+The pipeline never stalls. ``s_axis_tready`` is high only while the output
+buffer has a free entry for every pixel in flight. The buffer holds latency
++ 3 entries. Credits return through a registered copy of the output transfer,
+so a credit goes round in latency + 2 cycles and the buffer never limits a
+sink that takes a pixel every cycle. ``m_axis_tready`` drives the load of the
+output registers and the read side of the buffer directly, so a transfer is
+seen in its own cycle; a registered ``m_axis_tready`` would repeat or drop a
+pixel whenever it toggles.
+
+Configuration
+-------------
+
+Firmware writes the staging copy through the register ring, then sets the
+commit bit (see :doc:`interface`). The commit crosses to ``clk`` through a
+four-phase request and acknowledge on two-flop synchronizers. The active copy
+is loaded from the staging bus, which holds still while the request is high,
+at the next load point given in `Frame control`_. While a commit is pending
+the ring node refuses staging writes and sets a sticky refused bit, so a
+commit never mixes old and new values.
+
+The staging copy is about 1,500 flops, the active copy the same, and the
+filter's copy about 580.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``ring_clk`` are asynchronous in ``func``. Every path between
+them is a listed synchronizer or data that a synchronized signal qualifies,
+and is bounded to one ``clk`` period. In ``shift`` both clocks come from the
+tester at 10 ns.
+
+Both resets are active low and synchronous. Each passes through two register
+stages at its port. The first stage clears the port handshakes
+(``s_axis_tready``, ``m_axis_tvalid`` and ``ring_out_valid``) and the second
+resets the logic behind them, so no port accepts a transfer into logic that is
+in reset. Every clock gate is held open while its domain is in reset, because
+a synchronous reset needs clock edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - clears the pixel pipeline, the output buffer, frame and grid state
+       (both grids invalid), the filter, and the commit acknowledge; loads the
+       active configuration with its reset values. The ring keeps running.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - clears the ring parser, the output valid and the refused bit, and
+       withdraws a commit request that ``clk`` has not acknowledged. It
+       resets the staging copy to its reset values one cycle after the
+       request is low. The pixel path keeps running with the active copy.
+
+The minimum lengths cover the two reset stages, the clock gate latch and the
+edge that applies the reset, with one cycle of margin. A ring reset clears a
+pending request before it touches the staging copy. ``clk`` sees the request
+fall within three of its cycles, which is less than one ``ring_clk`` cycle, so
+no load from the staging bus can be under way when the staging copy changes.
+A commit that was already loaded stays loaded, and its acknowledge completes
+normally.
+
+The ring input passes through two registers without reset, one for each reset
+stage, ahead of both the parser and the forwarding path. A byte that arrives
+in the first cycle after ``ring_rst_n`` rises therefore reaches the parser in
+the cycle in which the parser leaves reset, and is not lost. A node forwards
+each byte three ``ring_clk`` cycles after it arrives.
+
+Clock gating and clock tree
+---------------------------
+
+Every register group has a clock gate (``clock_gate``, an ``ICGx`` cell with
+its test enable on ``scan_en``), enabled by the valid bit of its pipeline
+stage, its write decode or its refill strobe, and held open in reset. There is
+one level of gating between the root and the flops. The tree is rooted at
+``clk`` on the north edge, and is built to 350 ps of insertion delay and
+80 ps of skew at SS, with the SRAM clock pins on the register tree.
+
+Scan
+----
+
+Every flop is replaced by a scan flop after the floorplan, and the flops are
+stitched into 16 chains balanced to within one flop, by location after global
+placement. A chain that passes from ``clk`` flops to ``ring_clk`` flops has a
+lockup latch. No chain ends on the first stage of a synchronizer. The SRAMs
+are not on the chains. ``scan_en`` is also the test enable of every clock
+gate.
+
+Floorplan
+---------
+
+Pixels enter on the west, cross the middle of the die and leave on the east.
+The eight SRAMs stand along the south edge in data-flow order: the row
+accumulator and the window memory at the west end under the statistics units,
+then the six grid macros in back-to-back pairs under the upsampler, with pin
+channels between the pairs. Standard cells fill the band above them. The ring
+node and the staging copy are placed toward the north edge, where the ring
+ports are. Signals route on M1 to M7; the supply uses the M1 and M2 rails and
+straps on M8 and M9, with via stacks down to the rails and to the SRAMs' M4
+supply pins.
+
+Sizes and margins
+-----------------
+
+The outline is 1.6 times as wide as it is tall and is sized for 52% utilization
+of standard cells and SRAMs, with every flop counted as a scan flop, because
+the swap comes after the floorplan. The figures from synthesis and the derived
+die size are in the README and in runs/.
