@@ -437,6 +437,10 @@ a synchronous reset needs clock edges.
        resets the staging copy to its reset values one cycle after the
        request is low. The pixel path keeps running with the active copy.
 
+At power-up both resets are asserted, and ``rst_n`` is held until
+``ring_rst_n`` has been low for its minimum length, so that a commit request
+left by power-up is withdrawn before ``clk`` can load from the staging bus.
+
 The minimum lengths cover the two reset stages, the clock gate latch and the
 edge that applies the reset, with one cycle of margin. A ring reset clears a
 pending request before it touches the staging copy. ``clk`` sees the request
