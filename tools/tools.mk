@@ -1,0 +1,57 @@
+SYNTH := gatesyn
+PNR := laypnr -threads 8 -exit
+SIM := poppy sim
+EQUIV := eqcheck
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
+EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# synthesis, from a copy of the RTL, so the equivalence proof reads what synthesis read
+build/synth/shale_blc.v: build/stamps/synth.sha
+	rm -rf build/synth/rtl && mkdir -p build/synth/rtl
+	cp $(RTL_SOURCES) $(RTL_INCLUDES) build/synth/rtl/
+	$(SYNTH) tools/synth.tcl > build/synth/synth.log 2>&1 || { tail -30 build/synth/synth.log; exit 1; }
+	! grep 'OUT-017' build/synth/synth.log
+	grep -E 'FLOW-04[0-6]|^(cells|registers|area|worst slack|total negative slack) ' build/synth/synth.log
+	python3 flow/unit_cells.py build/synth/shale_blc.v | tee build/synth/units.txt
+	python3 flow/unit_cells.py build/synth/shale_blc.v 2 > build/synth/units_inner.txt
+
+# layout stages, each from the database of the one before
+define layout_stage
+build/$(1).odb: build/stamps/$(1).sha
+	mkdir -p build/logs
+	$$(PNR) -log build/logs/$(1).log flow/$(2).tcl > /dev/null 2>&1 || { tail -30 build/logs/$(1).log; exit 1; }
+endef
+$(eval $(call layout_stage,floorplan,floorplan))
+$(eval $(call layout_stage,pdn,pdn))
+$(eval $(call layout_stage,scan,scan_swap))
+$(eval $(call layout_stage,global_place,place))
+$(eval $(call layout_stage,stitch,scan_stitch))
+$(eval $(call layout_stage,placed,detail_place))
+build/placed.v build/placed.def: build/placed.odb
+
+# equivalence of the placed, scan-stitched netlist with the RTL in functional mode, with the scan
+# outputs off both designs and scan_en held at 0; eqcheck refuses paths through links and inputs
+# in its working folder, so it runs in the real build folder with its inputs one folder below
+EQUIV_DIR = $(realpath build)/equivalence
+EQUIV_LIBS = $(foreach lib,INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz AO_LVT_SS_nldm_211120.lib.gz \
+	OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib)) \
+	$(foreach sram,fakeram7_256x32 fakeregfile_64x64 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib)
+.PHONY: eqcheck
+eqcheck: build/equivalence/pass
+
+build/stamps/equivalence.sha: build/placed.v build/synth/shale_blc.v tools/eqcheck.yaml tools/drop_port.py FORCE
+	$(call stamp,$(EQUIV_VERSION))
+
+build/equivalence/pass: build/stamps/equivalence.sha
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top shale_blc $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+		-I build/synth/rtl -o $(EQUIV_DIR)/in/ref.v build/synth/rtl/*.v > $(EQUIV_DIR)/ref.log 2>&1 || { cat $(EQUIV_DIR)/ref.log; exit 1; }
+	python3 tools/drop_port.py build/placed.v $(EQUIV_DIR)/in/net.v scan_out
+	cp -r $(realpath build/synth/stages) $(EQUIV_DIR)/in/stages
+	sed -e "s|@LIBS@|$(subst $(space),'$(comma) ',$(strip $(EQUIV_LIBS)))|" tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -3 $(EQUIV_DIR)/run.log; exit $$status
+	touch $@
