@@ -495,3 +495,52 @@ The outline is 1.6 times as wide as it is tall and is sized for 52% utilization
 of standard cells and SRAMs, with every flop counted as a scan flop, because
 the swap comes after the floorplan. The figures from synthesis and the derived
 die size are in the README and in runs/.
+
+The first synthesis at 16 taps gives 48,881 cells, 10,342 of them flops, and
+the outline below is derived from it. The core area A is the cell area with
+every flop counted as its scan twin, plus the SRAMs, divided by 0.52. With a
+margin m between die and core, the core height H solves
+1.6 (H + 2m) = W + 2m and W H = A, and is rounded to whole rows of 0.27 um and
+sites of 0.054 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - standard cells
+     - 8,257 um2
+     - synthesized cells, each DFFHQN counted as the SDFH that replaces it
+   * - SRAMs
+     - 4,799 um2
+     - one 8.36 x 42 um, one 8.36 x 28 um and six 16.72 x 42 um
+   * - core
+     - 200.88 x 124.74 um
+     - 25,058 um2, 52.1% utilization
+   * - margin
+     - 1.08 um
+     - four rows, wide enough for the supply ring
+   * - die
+     - 203.04 x 126.90 um
+     - aspect 1.600
+   * - SRAM band
+     - 42 um high
+     - from the south edge of the core, 1.08 um of halo around each SRAM
+   * - pin channels
+     - 10 um
+     - five, each kept free of logic in global placement
+
+The SRAMs start 10 um from the west edge of the core and end 147 um further
+east, so the rows beside them on the east side are 34 um wide. A channel lies
+west of the row accumulator, one between the window and the first grid pair,
+one between each two grid pairs, and one east of the last pair, where its pins
+face the open rows. Soft placement blockages cover the channels, so that the
+buffers that the SRAM pins need for hold can be placed there later.
+
+The rails on M1 and M2 reach straps on M9, 1.6 um wide, through via stacks.
+The VDD and VSS straps alternate every 4 um, so every SRAM, at 8.36 um or
+wider, lies under straps of both nets and reaches them by stacks from its M4
+supply pins. M8 runs parallel to the rails, and an M8 strap would cut off
+the rails under it from their stacks, so M8 carries only the horizontal sides
+of a 0.4 um ring in the margin.

@@ -1,0 +1,62 @@
+set top shale_blc
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set lef_dir $platform/lef
+set sdc_file constraints/func.sdc
+set vt_list LVT
+if {[info exists ::env(VT_LIST)]} {
+    set vt_list $::env(VT_LIST)
+}
+set sram_masters {fakeram7_256x32 fakeregfile_64x64 fakeram_256x64}
+
+# SS at 0.63 V and 100 C for setup, FF at 0.77 V and 25 C for hold
+define_corners ss ff
+foreach {corner tag} {ss SS ff FF} {
+    foreach vt $vt_list {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    # the SRAMs have a typical view only, used at both corners
+    foreach sram $sram_masters {
+        read_liberty -corner $corner $lib_dir/$sram.lib
+    }
+}
+
+proc load_design {stage} {
+    global top platform lef_dir vt_list sram_masters
+    if {$stage eq "netlist"} {
+        read_lef $lef_dir/asap7_tech_1x_201209.lef
+        foreach vt $vt_list {
+            read_lef $lef_dir/asap7sc7p5t_28_[string range $vt 0 end-2]_1x_220121a.lef
+        }
+        foreach sram $sram_masters {
+            read_lef $lef_dir/$sram.lef
+        }
+        read_verilog build/synth/$top.v
+        link_design $top
+    } else {
+        read_db build/$stage.odb
+        set_routing_layers -signal M2-M7 -clock M4-M7
+    }
+
+    # wire rc
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICG*}
+}
+
+# constraints are read again once the clock tree is built (set ::clock_tree_built 1 first)
+proc load_constraints {} {
+    global sdc_file
+    read_sdc $sdc_file
+}
+
+proc save_stage {stage} {
+    write_db build/$stage.odb
+    write_def build/$stage.def
+}
