@@ -50,3 +50,17 @@ check-floorplan: build/placed.def
 		echo "check_floorplan passed a broken floorplan"; exit 1; \
 	fi
 	@grep -E '^check_floorplan: [1-9][0-9]* failed' build/bad_floorplan.log
+
+# continuous integration: the bench under sign-off with coverage and mutants, the flow through
+# placement with its own checks, the proof of the placed netlist and the early sign-off
+.PHONY: ci
+ci:
+	signoff run signoff/shale_blc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci
+	$(MAKE) dplace eqcheck check-floorplan
+	signoff run signoff/shale_blc.toml --early build/placed.def -j 8 --out build/signoff_early
+
+# layout picture of the placed design, reduced for the README
+.PHONY: image-placed
+image-placed: build/placed.def flow/image.tcl
+	LAYOUT_DEF=build/placed.def LAYOUT_PNG=build/placed_full.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
+	convert build/placed_full.png -resize 720x -colors 64 runs/placed.png

@@ -1,0 +1,67 @@
+Verification
+============
+
+The design is verified against a bit-exact reference model (``model/shale_blc_model.v``) by a self-checking
+testbench (``tb/shale_blc_tb.sv``). Both were written from the specification, apart from the RTL. The bench feeds
+every accepted pixel to the model in order and compares every output pixel, with its TUSER and TLAST. It also
+checks the port protocol in every cycle: output data held until taken, no pixel lost or repeated, a fixed latency
+of at most 24 cycles, ``s_axis_tready`` low in the cycle after a frame's last pixel and high inside a well-formed
+frame, a gap of at most 32 cycles between frames, the ring forwarding delay of three cycles, and no unknown
+handshake after reset. A run ends with ``BENCH PASS`` only when every check passed.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (``+test=``)
+     - content
+   * - ``workload``
+     - three back-to-back 256 x 192 frames at full rate with a non-trivial configuration; prints
+       ``FIGURE gpixels_per_s`` and ``FIGURE latency_cycles``, and gives the full-load activity
+   * - ``sink_random``
+     - 128 x 160 frames with random, burst and toggling ``m_axis_tready`` and random input gaps
+   * - ``min_panel``
+     - back-to-back 128 x 160 frames with luma steps, the next frame offered in the cycle after the last pixel,
+       the gap measured
+   * - ``config_change``
+     - kernel, range table, ratio, spatial table and panel size committed for the next back-to-back frame
+   * - ``text_extremes``
+     - white text on black and blue text on white with a narrow range table, curve points 0 and 4095 with ratio
+       2047, an all-zero spatial table
+   * - ``ring``
+     - register reads and writes at every address, packets for other nodes, writes in every cycle of a pending
+       commit, a commit in vertical blanking, a commit before the first frame after reset
+   * - ``clk_reset``
+     - ``rst_n`` alone in mid-frame with the output buffer full and a commit pending, a transfer in the first
+       cycle after it, minimum-length resets stepped across a transfer, a commit loaded at an early TUSER
+   * - ``ring_reset``
+     - ``ring_rst_n`` alone after each byte of a packet, a packet in the first cycle after it, a pending commit
+       withdrawn, resets stepped through a commit handshake, pixels flowing throughout
+   * - ``both_resets``
+     - random traffic, then both resets at their minimum length, then checked frames
+   * - ``malformed``
+     - 132 x 164 frames with short and long lines, an early TUSER, lines without TUSER, and recovery
+   * - ``half_load``
+     - a frame in line bursts, one line at full rate and one line idle; half-load activity
+   * - ``idle``
+     - one frame, then 98,304 idle cycles; idle activity
+
+The runs ``workload``, ``half_load`` and ``idle`` print the same activity window (``activity_start_ns`` and
+``activity_end_ns``) for the power ratios.
+
+The sign-off command runs the bench on the RTL and on netlists, measures line and branch coverage, and draws
+mutants of the RTL that the runs must catch (``make ci`` runs the RTL part).
+
+Known weaknesses
+----------------
+
+* The frames are small: no run covers a 1440-wide or a 3200-line panel. The model alone was compared with an
+  independent calculation at full size with a flat curve.
+* The model loads a commit at the next frame's first pixel, while the hardware loads it in the gap. The bench
+  therefore never resets a domain between a confirmed commit and the next frame.
+* The sweep of ring resets through a commit handshake commits the values already active, so it detects a torn
+  or wrong load, but cannot tell a loaded commit from a withdrawn one.
+* Writes that land in a pending commit window are resolved by reading the staging registers back.
+* ``scan_out`` is not checked by the bench; the scan shift simulation covers the chains.

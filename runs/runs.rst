@@ -1,0 +1,39 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is at SS with 5% OCV and 28 ps of setup uncertainty. Hold is timed only once
+the clock tree is built. Area is the standard-cell and SRAM area that the stage reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - 4cb10be
+     - synthesis, 16 taps
+     - +17 (estimate)
+     - 0 (estimate)
+     - not timed
+     - n/a
+     - n/a
+     - 12,204
+     - :doc:`r01_trial_synthesis`
+   * - r02
+     - 4cb10be
+     - detailed placement
+     - +62.1
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 53.5% of 25,058
+     - :doc:`r02_trial_placement`
