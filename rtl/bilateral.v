@@ -110,9 +110,32 @@ module bilateral (
         .gclk    (cfg_gclk)
     );
 
+    // the active range table follows the rest of a commit by a cycle
+    reg range_copy;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            range_copy <= 1'b0;
+        else
+            range_copy <= load;
+    end
+
+    wire range_gclk;
+
+    clock_gate u_cg_range (
+        .clk     (clk),
+        .en      (range_copy),
+        .rst_n   (rst_n),
+        .test_en (scan_en),
+        .gclk    (range_gclk)
+    );
+
+    always @(posedge range_gclk) begin
+        range_table <= cfg_range;
+    end
+
     always @(posedge cfg_gclk) begin
         kernel_table <= cfg_kernel;
-        range_table <= cfg_range;
         cols_last <= cfg_width[10:5] - {5'd0, ~|cfg_width[4:0]};
         rows_last <= cfg_height[11:5] - {6'd0, ~|cfg_height[4:0]};
     end

@@ -45,6 +45,18 @@ module cfg_sync (
             commit_ack <= 1'b0;
     end
 
+    // The upsampler reads the range table one stage after the other tables, so
+    // the range table is loaded a cycle later. A commit loaded at an early TUSER
+    // then leaves the old frame's last pixel on the old table.
+    reg range_load;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            range_load <= 1'b0;
+        else
+            range_load <= load;
+    end
+
     // active copy, one gate per field
     // The staging bus crosses from ring_clk here. It is held still while the
     // request is high, and the gates open only on a synchronized request.
@@ -64,7 +76,7 @@ module cfg_sync (
 
     clock_gate u_range_gate (
         .clk     (clk),
-        .en      (load),
+        .en      (range_load),
         .rst_n   (rst_n),
         .test_en (scan_en),
         .gclk    (range_gclk)
