@@ -738,7 +738,7 @@ module shale_blc_tb;
                 commit_time = $realtime;
                 commit_frame = u_model.frame_open ? frame_serial : -1;
             end
-        end else if (addr <= RATIO_ADDR) begin
+        end else if (is_register(addr)) begin
             if ((flags & FLAG_UNSURE) != 4'd0) begin
                 unsure_writes.push_back('{addr: addr, data: data});
                 refused_known = 1'b0;
@@ -746,7 +746,7 @@ module shale_blc_tb;
                 if (!(u_model.frame_open && commit_frame == frame_serial))
                     fail("bench: staging write while the commit may have completed");
                 refused_flag = 1'b1;
-            end else if (is_register(addr)) begin
+            end else begin
                 u_model.stage_write(addr, data);
                 staging_mirror[addr] = data;
             end
@@ -1192,6 +1192,12 @@ module shale_blc_tb;
         push_frame(128, 160, PICTURE_LEVEL, 850, LOAD_FULL, 1'b0);
         push_frame(128, 160, PICTURE_LEVEL, 150, LOAD_FULL, 1'b0);
         push_frame(128, 160, PICTURE_SCENE, 9, LOAD_FULL, 1'b0);
+
+        // pauses that put the last grid writes of a frame on the window loads of the next
+        push_idle(73);
+        push_frame(128, 160, PICTURE_SCENE, 10, LOAD_FULL, 1'b0);
+        push_idle(61);
+        push_frame(128, 160, PICTURE_RAMP, 11, LOAD_FULL, 1'b0);
         drain();
         if (gap_count < 4)
             fail($sformatf("only %0d frame gaps measured", gap_count));
@@ -1426,9 +1432,17 @@ module shale_blc_tb;
         for (index = 0; index < 256; index = index + 1)
             staging_mirror[index] = u_model.stage_read(8'(index));
 
-        // refused write sets the flag while the frame is open
+        // refused write sets the flag while the frame is open, unmapped writes do not
         wait_frame_pixels(base + 3, 2000);
         ring_write(CTRL_ADDR, 16'h0001);
+        ring_write(8'h21, 16'h0123);
+        ring_write(8'h3F, 16'h0456);
+        ring_write(8'hC6, 16'h0789);
+        ring_write(8'hC7, 16'h0ABC);
+        ring_idle();
+        ring_read(CTRL_ADDR, value);
+        if (value !== 16'h0001)
+            fail($sformatf("CTRL reads %h during a pending commit after unmapped writes, expected 0001", value));
         ring_write(8'h07, 16'h0123);
         ring_idle();
         ring_read(CTRL_ADDR, value);
