@@ -65,3 +65,27 @@ Known weaknesses
   or wrong load, but cannot tell a loaded commit from a withdrawn one.
 * Writes that land in a pending commit window are resolved by reading the staging registers back.
 * ``scan_out`` is not checked by the bench; the scan shift simulation covers the chains.
+
+Surviving mutants
+-----------------
+
+The sign-off mutant draw leaves four survivors that no test at the ports can catch. Each was worked through
+with the RTL, and two of them were also simulated with the mutant applied by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it is not seen at the ports
+   * - ``up_window.v``: a shadow-window cell also loads during a column refill
+     - the next line's window is read in the cycles after the line starts and ends four cycles before the first
+       refill; an overlap needs five of its reads blocked by filter writes, and at most two filter writes fit in
+       that window
+   * - ``downsample.v``: bit 13 of a block sum inverted
+     - a block sum passes that register four times, and four times 8192 is 0 modulo 16384, so every complete
+       block mean is exact; an incomplete block row only occurs in a frame whose grid is never used
+   * - ``grid_store.v``: a grid macro's chip enable stuck at 1
+     - only adds idle reads; the read data is used only after a granted read of that macro, with the same address
+   * - ``bilateral.v``: the reset of the grid write enable lost
+     - at most one stray grid write at reset; both grids are invalid after reset and the filter rewrites every
+       word of a grid before a frame reads it (25 random starts with the mutant applied by hand passed)
