@@ -35,6 +35,7 @@ module shale_blc_tb;
     localparam int PICTURE_BLUE_TEXT = 3;
     localparam int PICTURE_RAMP = 4;
     localparam int PICTURE_NOISE = 5;
+    localparam int PICTURE_CELLS = 6;
 
     localparam int SINK_ALWAYS = 0;
     localparam int SINK_RANDOM = 1;
@@ -199,6 +200,8 @@ module shale_blc_tb;
     real frame_start_time;
     int frames_completed;
     int frame_end_cycle;
+    int last_accept_cycle;
+    int early_user_spacing;
     bit gap_open;
     bit gap_sink_ok;
     bit gap_check_enable;
@@ -538,6 +541,8 @@ module shale_blc_tb;
         // input pixel
         if (accepted) begin
             open_before = u_model.frame_open;
+            if (open_before && s_axis_tuser)
+                early_user_spacing = cycle - last_accept_cycle;
             if (!open_before || s_axis_tuser) begin
                 frame_serial = frame_serial + 1;
                 frame_pixels = 0;
@@ -579,6 +584,7 @@ module shale_blc_tb;
                 gap_open = 1'b1;
                 gap_sink_ok = sink_ready_run >= SETTLE_CYCLES;
             end
+            last_accept_cycle = cycle;
         end
     endtask
 
@@ -985,6 +991,12 @@ module shale_blc_tb;
                     blue = 1023;
                 end
             end
+            PICTURE_CELLS: begin
+                level = (((x / 32) + (y / 32) + seed) % 2 == 1) ? 860 : 90;
+                red = level + noise / 4;
+                green = level + noise / 8;
+                blue = level - noise / 4;
+            end
             PICTURE_RAMP: begin
                 level = (((x / 32) + 5 * (y / 32) + seed) * 173 + (x % 32) * 3 + (y % 32)) % 1024;
                 red = level + noise / 4;
@@ -1017,6 +1029,17 @@ module shale_blc_tb;
             end
             source_queue.push_back(beat);
         end
+    endtask
+
+    task automatic push_pixel(input logic [29:0] data, input bit clean, input bit identity);
+        beat_t beat;
+        beat.kind = BEAT_PIXEL;
+        beat.data = data;
+        beat.user = 1'b0;
+        beat.last = 1'b0;
+        beat.clean = clean;
+        beat.identity = identity;
+        source_queue.push_back(beat);
     endtask
 
     task automatic push_clk_reset(input int cycles);
@@ -1686,10 +1709,47 @@ module shale_blc_tb;
             fail("frames after the resets did not complete");
     endtask
 
+    // pending commit, old frame ended by a TUSER after the given idle cycles
+    // The old frame's last pixel is grey 200 at x 47, y 12. Its taps read range entries 6 and 41 of the
+    // cell picture's grid (0 to 2, 31 and 33 after a flat range table) and spatial entries 1 and 63,
+    // where the tables that the caller stages move its output by at least 49 codes.
+    task automatic early_user_commit(input int gap, input int seed);
+        int serial;
+        int x;
+        int y;
+        serial = frame_serial + 1;
+        for (y = 0; y < 12; y = y + 1)
+            push_line(128, y, PICTURE_CELLS, seed, y == 0, 1'b1, 1'b0, LOAD_FULL);
+        for (x = 0; x < 47; x = x + 1)
+            push_pixel(picture(PICTURE_CELLS, seed, x, 12), 1'b1, 1'b0);
+        push_pixel({3{10'd200}}, 1'b1, 1'b0);
+        push_idle(gap);
+        push_frame(128, 160, PICTURE_CELLS, seed + 2, LOAD_FULL, 1'b1);
+
+        // stage in the frame before, commit in the old frame
+        stage_config();
+        ring_idle();
+        if (frame_serial >= serial)
+            fail("bench: staging ran into the old frame");
+        wait_frame_pixels(serial, 64);
+        if (!u_model.grid_valid)
+            fail("bench: the old frame is not corrected");
+        commit_now();
+        if (!u_model.frame_open || frame_serial != serial)
+            fail("bench: commit did not land in the old frame");
+
+        wait_frame_pixels(serial + 1, 1);
+        if (early_user_spacing != gap + 1)
+            fail($sformatf("bench: TUSER taken %0d cycles after the old frame's last pixel, not %0d",
+                           early_user_spacing, gap + 1));
+        poll_commit_done();
+    endtask
+
     // malformed frames and recovery
     task automatic run_malformed();
         int y;
         int length;
+        int index;
         configure(132, 164);
         push_frame(132, 164, PICTURE_SCENE, 71, LOAD_FULL, 1'b1);
         push_frame(132, 164, PICTURE_SCENE, 72, LOAD_FULL, 1'b0);
@@ -1704,6 +1764,44 @@ module shale_blc_tb;
             push_line(132, y, PICTURE_SCENE, 76, 1'b0, 1'b0, 1'b0, LOAD_FULL);
         push_frame(132, 164, PICTURE_SCENE, 77, LOAD_FULL, 1'b1);
         push_frame(132, 164, PICTURE_RAMP, 78, LOAD_FULL, 1'b0);
+        drain();
+
+        // early TUSER with a pending commit, range table then spatial table
+        config_scene(128, 160);
+        for (index = 0; index <= 32; index = index + 1)
+            config_curve[index] = 3072 - 64 * index;
+        config_kernel[1] = 16;
+        config_kernel[2] = 8;
+        config_kernel[3] = 4;
+        config_kernel[4] = 2;
+        config_kernel[5] = 1;
+        config_ratio = 1024;
+        stage_config();
+        commit_and_wait();
+        push_frame(128, 160, PICTURE_CELLS, 80, LOAD_FULL, 1'b1);
+        wait_frame_pixels(frame_serial + 1, 1);
+
+        for (index = 0; index < 64; index = index + 1)
+            config_range[index] = 255;
+        early_user_commit(0, 80);
+        for (index = 0; index < 16; index = index + 1)
+            config_range[index] = 255 - 16 * index;
+        for (index = 16; index < 64; index = index + 1)
+            config_range[index] = 0;
+        early_user_commit(1, 82);
+        for (index = 0; index < 64; index = index + 1)
+            config_range[index] = 255;
+        early_user_commit(2, 84);
+
+        for (index = 0; index < 64; index = index + 1)
+            config_spatial[index] = 3 + 4 * index;
+        early_user_commit(0, 86);
+        for (index = 0; index < 64; index = index + 1)
+            config_spatial[index] = 255 - 4 * index;
+        early_user_commit(1, 88);
+        for (index = 0; index < 64; index = index + 1)
+            config_spatial[index] = 3 + 4 * index;
+        early_user_commit(2, 90);
         drain();
     endtask
 
@@ -1788,6 +1886,8 @@ module shale_blc_tb;
         frame_start_time = 0.0;
         frames_completed = 0;
         frame_end_cycle = 0;
+        last_accept_cycle = 0;
+        early_user_spacing = 0;
         gap_open = 1'b0;
         gap_sink_ok = 1'b0;
         gap_check_enable = 1'b1;
