@@ -2,6 +2,12 @@ SYNTH := gatesyn
 PNR := laypnr -threads 8 -exit
 SIM := poppy sim
 EQUIV := eqcheck
+
+# simulator command lines of the own checks, on the RTL and on a netlist with the kit's cell models
+SIM_TOP := --top-module
+SIM_INCLUDE := +incdir+
+RTL_SIM = $(SIM) --threads $(SIM_THREADS) $(SIM_INCLUDE)rtl $(RTL_SOURCES) $(RTL_MODELS)
+GATE_SIM = $(SIM) --threads $(SIM_THREADS) +nospecify -f $(CHECK_DIR)/cells.f $(MEMORY_MODELS)
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
