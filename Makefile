@@ -6,7 +6,7 @@ RTL_SOURCES := $(sort $(wildcard rtl/*.v))
 RTL_INCLUDES := $(sort $(wildcard rtl/*.vh))
 FLOW_SETUP := flow/setup.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan place stitch dplace check-floorplan early FORCE
+.PHONY: all synth floorplan place stitch dplace cts route final check-floorplan check-clock image signoff early FORCE
 all: dplace check-floorplan
 
 synth: build/synth/shale_blc.v
@@ -14,6 +14,9 @@ floorplan: build/scan.odb
 place: build/global_place.odb
 stitch: build/stitch.odb
 dplace: build/placed.odb
+cts: build/cts.odb
+route: build/route.odb
+final: build/final.gds
 
 early: build/placed.odb
 	signoff run signoff/shale_blc.toml --early build/placed.def
@@ -42,6 +45,52 @@ build/stamps/stitch.sha: build/global_place.odb $(FLOW_SETUP) flow/scan_stitch.t
 	$(call stamp,$(PNR_VERSION))
 build/stamps/placed.sha: build/stitch.odb $(FLOW_SETUP) flow/detail_place.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
+build/stamps/cts.sha: build/placed.odb $(FLOW_SETUP) constraints/shift.sdc flow/cts.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+build/stamps/route.sha: build/cts.odb $(FLOW_SETUP) flow/route.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+build/stamps/final.sha: build/route.odb $(FLOW_SETUP) flow/finish.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+
+# clock tree, routing and the final views
+$(eval $(call layout_stage,cts,cts))
+$(eval $(call layout_stage,route,route))
+$(eval $(call layout_stage,final,finish))
+build/final.def build/final.v build/final.spef: build/final.odb
+
+# the GDS, cell layouts merged into the routed DEF; the SRAMs have no layout and stay abstract
+PYTHON_EXE ?= python3
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+build/final.gds: build/final.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --def build/final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
+		--lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef --lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(foreach sram,fakeram7_256x32 fakeregfile_64x64 fakeram_256x64,--lef $(PLATFORM)/lef/$(sram).lef) \
+		--gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds --allow-empty '^fake' \
+		--out $@ > build/logs/merge_gds.log 2>&1 || { cat build/logs/merge_gds.log; exit 1; }
+	cat build/logs/merge_gds.log
+
+image: runs/layout.png
+runs/layout.png: build/final.gds flow/layout_image.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/layout_image.py --layers $(PLATFORM)/KLayout/asap7.lyp build/final.gds $@
+
+# insertion delay and skew of clk at SS on the final layout, and once with a skew limit of 5 ps,
+# which must fail
+check-clock: build/final.odb
+	$(PNR) -log build/logs/check_clock.log flow/check_clock.tcl > /dev/null 2>&1 || { grep check_clock build/logs/check_clock.log; exit 1; }
+	grep '^check_clock' build/logs/check_clock.log
+	@if CLOCK_SKEW_PS=5 $(PNR) -log build/logs/check_clock_bad.log flow/check_clock.tcl > /dev/null 2>&1; then \
+		echo "check_clock passed a skew limit of 5 ps"; exit 1; \
+	fi
+	@grep -E 'check_clock: [1-9] failed' build/logs/check_clock_bad.log
+
+# the whole chain to GDS, the sign-off command into its default folder, then the project's own
+# checks on the final layout
+OWN_CHECKS = check-floorplan check-clock reset-x scan-shift gated-share slvt-share power-ratios
+signoff: build/final.gds
+	rm -f build/signoff.failed
+	signoff run signoff/shale_blc.toml -j 8 || touch build/signoff.failed
+	$(MAKE) --no-print-directory CHECK_STAGE=final $(OWN_CHECKS)
+	@if [ -e build/signoff.failed ]; then echo "make signoff: the sign-off run failed"; exit 1; fi
 
 # floorplan and scan targets on the placed design, and once on a broken case, which must fail
 check-floorplan: build/placed.def
@@ -64,3 +113,5 @@ ci:
 image-placed: build/placed.def flow/image.tcl
 	LAYOUT_DEF=build/placed.def LAYOUT_PNG=build/placed_full.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
 	convert build/placed_full.png -resize 720x -colors 64 runs/placed.png
+
+include checks/checks.mk

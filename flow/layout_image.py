@@ -1,0 +1,52 @@
+import argparse
+import os
+import sys
+
+import klayout.lay as lay
+
+
+def main():
+    parser = argparse.ArgumentParser(description="draw a small picture of a layout")
+    parser.add_argument("gds")
+    parser.add_argument("png")
+    parser.add_argument("--layers", required=True, help="KLayout layer properties file")
+    parser.add_argument("--width", type=int, default=800)
+    args = parser.parse_args()
+
+    # the aspect of the die, so the picture has no empty band
+    view = lay.LayoutView()
+    view.load_layout(args.gds, True)
+    view.load_layer_props(args.layers)
+    view.max_hier()
+
+    # routing metal alone, M2 to M9, in strong colours; the cells' own layers would cover it
+    colours = {20: 0x3060ff, 30: 0xff3030, 40: 0x30d030, 50: 0xffa020, 60: 0x20e0e0,
+               70: 0xe040e0, 80: 0xf0f040, 90: 0x909090}
+    layer = view.begin_layers()
+    while not layer.at_end():
+        node = layer.current().dup()
+        node.visible = node.source_layer in colours and node.source_datatype == 0
+        if node.visible:
+            node.fill_color = colours[node.source_layer]
+            node.frame_color = colours[node.source_layer]
+        view.set_layer_properties(layer, node)
+        layer.next()
+    view.zoom_fit()
+    box = view.active_cellview().cell.dbbox()
+    height = max(1, round(args.width * box.height() / box.width()))
+
+    view.set_config("background-color", "#000000")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.set_config("cell-box-text-transform", "false")
+    view.set_config("cell-box-visible", "false")
+    view.set_config("no-stipple", "true")
+    view.save_image(args.png, args.width, height)
+
+    size = os.path.getsize(args.png)
+    print(f"layout_image: {args.png}, {args.width} x {height} pixels, {size // 1024} KB")
+    return 0 if size < 300 * 1024 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
