@@ -465,6 +465,18 @@ one level of gating between the root and the flops. The tree is rooted at
 ``clk`` on the north edge, and is built to 350 ps of insertion delay and
 80 ps of skew at SS, with the SRAM clock pins on the register tree.
 
+The tree is built from LVT buffers (``BUFx4`` to ``BUFx12f``, with a ``BUFx16f``
+at the root) on M5 to M7, where the wire resistance is a third of the default
+estimate, and with a skew bound of 45 ps, so that the builder does not trade
+skew for slack. Each SRAM clock pin is taken off the root before the tree is
+built and gets its own buffer in the pin channel beside the SRAM, driven from
+the tree net whose arrival brings the pin closest to the mean arrival of the
+flops. The builder would otherwise give the SRAMs a separate macro tree that
+clocks them well ahead of the flops, and the hold repair on their inputs would
+grow. About 8,800 sinks at this depth give an insertion delay near 230 ps, well
+inside the 350 ps cap, which leaves room for the port flops of the neighbours
+that are balanced to the same target.
+
 Scan
 ----
 

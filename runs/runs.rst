@@ -37,3 +37,13 @@ the clock tree is built. Area is the standard-cell and SRAM area that the stage 
      - n/a
      - 53.5% of 25,058
      - :doc:`r02_trial_placement`
+   * - r03
+     - 6a75bb1
+     - whole sign-off
+     - +55.8
+     - 0
+     - +9.0 (shift, FF)
+     - 0
+     - 2,656 (M7.W.2)
+     - 57.3% of 25,058
+     - :doc:`r03_first_signoff`
