@@ -556,3 +556,11 @@ wider, lies under straps of both nets and reaches them by stacks from its M4
 supply pins. M8 runs parallel to the rails, and an M8 strap would cut off
 the rails under it from their stacks, so M8 carries only the horizontal sides
 of a 0.4 um ring in the margin.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 722cb28, after the first whole sign-off run found
+no fault in it (runs/r03). The die is 203.04 x 126.90 um (25,766 um2) at the
+freeze. A later change to the RTL needs a reason from a sign-off report, a
+review or a failing test, and is recorded in runs/ with it.
