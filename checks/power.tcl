@@ -16,10 +16,14 @@ foreach sram {fakeram7_256x32 fakeregfile_64x64 fakeram_256x64} {
 read_db $::env(POWER_DATABASE)
 read_sdc constraints/func.sdc
 
-# a cell without a timing view would drop out of the sum
+# a cell without a timing view would drop out of the sum; taps, fill and decaps have none
 set unlinked 0
 foreach cell [get_cells *] {
-    if {![string match {*TAPCELL*} [get_property $cell ref_name]] && [get_lib_cells -quiet -of_objects $cell] eq ""} {
+    set master [get_property $cell ref_name]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+        continue
+    }
+    if {[get_lib_cells -quiet -of_objects $cell] eq ""} {
         incr unlinked
     }
 }
