@@ -78,7 +78,7 @@ slvt-share-case:
 
 # power ratios of the three runs, each window measured on the RTL and then dumped from the netlist
 POWER_RUNS = workload half_load idle
-POWER_DIR = $(CHECK_DIR)/power
+POWER_DIR = $(CHECK_DIR)/power/$(CHECK_STAGE)
 POWER_PARASITICS = $(if $(CHECK_SPEF),extracted ($(CHECK_SPEF)),estimated from placement)
 BENCH_SOURCES = model/shale_blc_model.v tb/shale_blc_tb.sv
 .PRECIOUS: $(POWER_DIR)/%.window

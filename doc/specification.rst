@@ -496,9 +496,9 @@ accumulator and the window memory at the west end under the statistics units,
 then the six grid macros in back-to-back pairs under the upsampler, with pin
 channels between the pairs. Standard cells fill the band above them. The ring
 node and the staging copy are placed toward the north edge, where the ring
-ports are. Signals route on M1 to M7; the supply uses the M1 and M2 rails and
-straps on M8 and M9, with via stacks down to the rails and to the SRAMs' M4
-supply pins.
+ports are. Signals route on M1 to M7; the supply uses the M1 and M2 rails,
+straps on M9 across the die and straps on M8 over the SRAMs, with via stacks
+down to the rails and to the SRAMs' M4 supply pins.
 
 Sizes and margins
 -----------------
@@ -538,7 +538,8 @@ sites of 0.054 um.
      - aspect 1.600
    * - SRAM band
      - 42 um high
-     - from the south edge of the core, 1.08 um of halo around each SRAM
+     - from the south edge of the core, 1.62 um of halo at the sides of each
+       SRAM and 1.08 um above it
    * - pin channels
      - 10 um
      - five, each kept free of logic in global placement
@@ -550,12 +551,37 @@ one between each two grid pairs, and one east of the last pair, where its pins
 face the open rows. Soft placement blockages cover the channels, so that the
 buffers that the SRAM pins need for hold can be placed there later.
 
-The rails on M1 and M2 reach straps on M9, 1.6 um wide, through via stacks.
-The VDD and VSS straps alternate every 4 um, so every SRAM, at 8.36 um or
-wider, lies under straps of both nets and reaches them by stacks from its M4
-supply pins. M8 runs parallel to the rails, and an M8 strap would cut off
-the rails under it from their stacks, so M8 carries only the horizontal sides
-of a 0.4 um ring in the margin.
+The rails on M1 and M2 reach straps on M9 through via stacks. The M9 straps
+are 1.6 um wide and the VDD and VSS straps alternate every 4 um, so every
+SRAM, at 8.36 um or wider, lies under straps of both nets. The parent feeds
+each strap at both of its ends, which makes the places of the straps part of
+the block's interface. M8 runs parallel to the rails, and an M8 strap would
+cut off the rails under it from their stacks. In the core, M8 therefore
+carries only the horizontal sides of a 0.4 um ring in the margin.
+
+M7 may be at most 0.64 um wide across its direction, and a stack under a
+1.6 um strap would leave an M7 pad as wide as the strap. The stacks split V6
+and V7 into single cuts on every fourth M7 track (0.256 um apart), each with
+a pad of its own, while the rows of cuts below and above them span the
+strap. The kit's generated M5 to M6 via has one cut in a stack, and its
+fixed via (VIA56) is arrayed in its place.
+
+Each SRAM has a grid of its own, with an M8 strap over every M4 supply pin.
+The strap is joined to its pin by stacks along the whole pin and to every M9
+strap of its net that crosses it. An M4 supply pin is 96 nm high and has
+about 5 ohm per um, and a pin that reached the grid only where an M9 strap
+crossed it would drop several millivolts along its own length. The M8 straps
+are 5/8 of the spacing between neighbouring supply pins wide, which gives
+0.24 um on the 0.384 um spacing of the row accumulator and the grid SRAMs and
+0.48 um on the 0.768 um spacing of the window memory, the SRAM with the most
+current per area. Each strap is flush with the bottom edge of its pin, so
+the lowest one stays inside the outline and clear of the ring. No rails lie
+under an SRAM, and these straps cut off no stack.
+
+An SRAM's M8 straps run out to the far edge of any M9 strap that crosses the
+SRAM's side, up to 1.6 um beyond the outline, where they would meet the
+stacks from the rails. The rows keep 1.62 um from the sides of each SRAM for
+that reason, and 1.08 um from its top.
 
 RTL freeze
 ----------

@@ -10,6 +10,9 @@ if {$gaps ne ""} {
     error "detail place: constraints have gaps\n$gaps"
 }
 
+# a buffer at every data port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # repair at placement, clocks still ideal
 estimate_parasitics -placement
 repair_design

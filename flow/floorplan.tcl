@@ -90,11 +90,14 @@ foreach span $channels {
     $blockage setSoft
 }
 
-# taps, with a halo that keeps rows off the SRAM edges
+# taps, with a halo that keeps rows off the SRAM edges. At the sides it is wider than an M9 strap,
+# because an SRAM's M8 straps run out to the far edge of an M9 strap that crosses its side, and
+# there they would meet the via stacks from the rails.
+set side_halo 1.62
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \
     -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x $halo \
+    -halo_width_x $side_halo \
     -halo_width_y $halo
 
 # pixels in on the west, out on the east, clocks, resets, ring and scan on the north
