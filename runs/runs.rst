@@ -47,3 +47,23 @@ the clock tree is built. Area is the standard-cell and SRAM area that the stage 
      - 2,656 (M7.W.2)
      - 57.3% of 25,058
      - :doc:`r03_first_signoff`
+   * - r04
+     - f14a33c
+     - grid, routing, timing and IR groups of the sign-off
+     - +33.4
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 57.3% of 25,058
+     - :doc:`r04_power_grid`
+   * - r05
+     - f14a33c
+     - whole sign-off, SIGNOFF PASS
+     - +21.8
+     - 0
+     - +9.6 (shift, FF)
+     - 0
+     - 0
+     - 9,316 cells + 4,799 SRAM on 25,058
+     - :doc:`r05_signoff`

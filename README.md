@@ -8,30 +8,34 @@ cycle. Configuration arrives over a byte-wide register ring at 100 MHz. The desi
 
 ![routed layout](runs/layout.png)
 
-The block is **not signed off**. It is routed and streamed to GDS, and the whole sign-off run passes every check
-but the static IR drop, one DRC rule at the power grid's via stacks and the record of the figures; these stand in
-[signoff/pending](signoff/pending). The RTL is frozen (see the specification, "RTL freeze").
+The block is **signed off**: the whole run of the `signoff` command on the final layout gave SIGNOFF PASS in
+both modes (run r05, commit f14a33c), and the project's own checks pass on the same layout. The RTL is frozen
+(see the specification, "RTL freeze"). The SRAMs have only a typical timing view, so every figure that rests on
+them (their paths, power and the IR drop) is an estimate.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| compute clock at SS, 5% OCV, setup | 941 ps, slack >= 0 | +55.8 ps (func), +4,750 ps (shift) | r03, 6a75bb1 |
-| hold at FF | slack >= 0 | +10.2 ps (func), +9.0 ps (shift) | r03, 6a75bb1 |
-| throughput | >= 1.06 Gpixel/s | 1.0623 | bench `workload`, r03 |
-| latency | <= 24 cycles | 18 | bench `workload`, r03 |
-| cells | about 50,000 at the chosen taps | 48,380 synthesized at 16 taps; 61,111 placed with hold buffers | r03, 6a75bb1 |
-| scan | 16 balanced chains | 16 chains of 646 to 647 flops, shifted in simulation | r03, 6a75bb1 |
-| clock insertion delay at SS | <= 350 ps | 232.9 ps | r03, 6a75bb1 |
-| clock skew at SS | <= 80 ps | 31.5 ps | r03, 6a75bb1 |
-| SLVT share | <= 28% of cells | 0% | r03, 6a75bb1 |
-| gated flops | >= 92% | 98.9% | r03, 6a75bb1 |
-| idle, half-load power | <= 15%, <= 60% of full | 1.5%, 51.7% on the placed netlist (r02); routed run below | r02, 109c50c |
-| outline | 1.6:1 at 52% | 203.04 x 126.90 um die, 52.1% at the floorplan | r03, 6a75bb1 |
-| pin sides | pixels in west, out east, ring and scan north | met | r03, 6a75bb1 |
-| layers | signals M1-M7, power M8-M9 | signals M2-M7; straps on M9, ring on M8 | r03, 6a75bb1 |
-| static IR drop | <= 2.5% per rail | VDD 3.41%, VSS 8.74% at the window SRAM (open) | r03, 6a75bb1 |
-| DRC | no class beyond a stock block's | 2,656 M7.W.2 markers at the grid's via stacks (open) | r03, 6a75bb1 |
+| compute clock at SS, 5% OCV, setup | 941 ps, slack >= 0 | +21.8 ps (func), +4,768 ps (shift) | r05, f14a33c |
+| hold at FF | slack >= 0 | +10.0 ps (func), +9.6 ps (shift) | r05, f14a33c |
+| throughput | >= 1.06 Gpixel/s | 1.0623 | bench `workload`, r05 |
+| latency | <= 24 cycles | 18 | bench `workload`, r05 |
+| cells | about 50,000 at the chosen taps | 48,380 synthesized at 16 taps; 59,839 placed with hold buffers | r05, f14a33c |
+| scan | 16 balanced chains | 16 chains of 646 to 647 flops, shifted in simulation | r05, f14a33c |
+| clock insertion delay at SS | <= 350 ps | 231.1 ps | r05, f14a33c |
+| clock skew at SS | <= 80 ps | 20.0 ps | r05, f14a33c |
+| SLVT share | <= 28% of cells | 0% | r05, f14a33c |
+| gated flops | >= 92% | 98.9% | r05, f14a33c |
+| half-load, idle power | <= 60%, <= 15% of full | 53.5%, 5.3% (routed, extracted, TT) | r05, f14a33c |
+| outline | 1.6:1 at 52% | 203.04 x 126.90 um die, 52.1% at the floorplan | r05, f14a33c |
+| pin sides | pixels in west, out east, ring and scan north | met | r05, f14a33c |
+| layers | signals M1-M7, power M8-M9 | signals M2-M7; M9 straps, M8 over the SRAMs and in the ring | r05, f14a33c |
+| static IR drop | <= 2.5% per rail | VDD 1.44%, VSS 1.17% | r05, f14a33c |
+| DRC, LVS | no class beyond a stock block's | pass | r05, f14a33c |
+
+The power-ratio report is [runs/power_ratios.txt](runs/power_ratios.txt), and the sign-off excerpt
+[runs/signoff_final.txt](runs/signoff_final.txt).
 
 Runs and their records are in [runs/](runs/runs.rst), the design review in
 [doc/design_review.rst](doc/design_review.rst), and the verification plan in
