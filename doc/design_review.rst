@@ -79,7 +79,7 @@ R2-5. The table gives each finding, its fix and the test or run that covers it. 
      - The locked limits have no bound on insertion delay and skew.
      - None. The sign-off command counts only the block's own registers, so the project's own script
        measures both at SS over every sink, SRAM clock pins included.
-     - own clock-tree script (after the clock tree is built)
+     - ``make check-clock`` on the final layout: 231.1 ps and 20.0 ps over every sink (runs/r05)
    * - R2-1
      - high
      - A commit made before the first frame after reset, or in vertical blanking after the gap, waited for a
