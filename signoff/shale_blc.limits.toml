@@ -64,3 +64,9 @@ min = 1.06
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# outline fixed at RTL freeze: 203.04 x 126.90 um, aspect 1.6, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 25700
+max = 25800
