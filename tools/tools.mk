@@ -1,5 +1,6 @@
 SYNTH := gatesyn
 PNR := laypnr -threads 8 -exit
+export PNR_HOOKS := tools/pnr_hooks.tcl
 SIM := poppy sim
 EQUIV := eqcheck
 
