@@ -4,9 +4,9 @@ export FLOW_HOME VT_LIST
 
 RTL_SOURCES := $(sort $(wildcard rtl/*.v))
 RTL_INCLUDES := $(sort $(wildcard rtl/*.vh))
-FLOW_SETUP := flow/setup.tcl constraints/func.sdc
+FLOW_SETUP = flow/setup.tcl constraints/func.sdc $(PNR_HOOKS)
 
-.PHONY: all synth floorplan place stitch dplace cts route final check-floorplan check-clock image signoff early FORCE
+.PHONY: all synth floorplan place stitch dplace cts route eco final check-floorplan check-clock image signoff early FORCE
 all: dplace check-floorplan
 
 synth: build/synth/shale_blc.v
@@ -16,6 +16,7 @@ stitch: build/stitch.odb
 dplace: build/placed.odb
 cts: build/cts.odb
 route: build/route.odb
+eco: build/eco.odb
 final: build/final.gds
 
 early: build/placed.odb
@@ -49,12 +50,15 @@ build/stamps/cts.sha: build/placed.odb $(FLOW_SETUP) constraints/shift.sdc flow/
 	$(call stamp,$(PNR_VERSION))
 build/stamps/route.sha: build/cts.odb $(FLOW_SETUP) flow/route.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
-build/stamps/final.sha: build/route.odb $(FLOW_SETUP) flow/finish.tcl FORCE
+build/stamps/eco.sha: build/route.odb $(FLOW_SETUP) constraints/shift.sdc flow/eco.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+build/stamps/final.sha: build/eco.odb $(FLOW_SETUP) flow/finish.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
 
-# clock tree, routing and the final views
+# clock tree, routing, the timing repair on the routed layout and the final views
 $(eval $(call layout_stage,cts,cts))
 $(eval $(call layout_stage,route,route))
+$(eval $(call layout_stage,eco,eco))
 $(eval $(call layout_stage,final,finish))
 build/final.def build/final.v build/final.spef: build/final.odb
 
@@ -83,14 +87,29 @@ check-clock: build/final.odb
 	fi
 	@grep -E 'check_clock: [1-9] failed' build/logs/check_clock_bad.log
 
-# the whole chain to GDS, the sign-off command into its default folder, then the project's own
-# checks on the final layout
+# the whole chain to GDS, the sign-off command into its default folder,
+# then the project's own checks and the reports on the final layout
 OWN_CHECKS = check-floorplan check-clock reset-x scan-shift gated-share slvt-share power-ratios
-signoff: build/final.gds
+SIGNOFF_ARGS ?=
+signoff: build/final.gds runs/layout.png
 	rm -f build/signoff.failed
-	signoff run signoff/shale_blc.toml -j 8 || touch build/signoff.failed
-	$(MAKE) --no-print-directory CHECK_STAGE=final $(OWN_CHECKS)
+	signoff run signoff/shale_blc.toml -j 8 $(SIGNOFF_ARGS) || touch build/signoff.failed
+	$(MAKE) --no-print-directory reports
+	$(MAKE) -k --no-print-directory CHECK_STAGE=final $(OWN_CHECKS)
 	@if [ -e build/signoff.failed ]; then echo "make signoff: the sign-off run failed"; exit 1; fi
+
+# cell counts by origin and the five worst paths of each mode and check, for the run record
+.PHONY: reports
+reports: build/reports/cells.txt build/reports/paths.txt
+build/reports/cells.txt: build/final.v build/synth/shale_blc.v flow/cell_breakdown.py
+	@mkdir -p build/reports
+	python3 flow/cell_breakdown.py build/final.v build/synth/shale_blc.v > $@
+	cat $@
+build/reports/paths.txt: build/final.odb build/final.spef $(FLOW_SETUP) constraints/shift.sdc flow/worst_paths.tcl flow/worst_paths.py
+	@mkdir -p build/reports
+	$(PNR) -log build/logs/worst_paths.log flow/worst_paths.tcl > /dev/null 2>&1 || { tail -20 build/logs/worst_paths.log; exit 1; }
+	python3 flow/worst_paths.py build/paths > $@
+	cat $@
 
 # floorplan and scan targets on the placed design, and once on a broken case, which must fail
 check-floorplan: build/placed.def

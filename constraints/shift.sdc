@@ -42,3 +42,8 @@ set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[*]}]
 set_output_delay {*}$ring_clock -max 4000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# every chain runs from clk flops to ring_clk flops, and while scan_en is high every flop takes
+# its scan input, so no path from ring_clk to clk is used in shift; those paths are the commit
+# request synchronizer and the staging bus, which functional mode leaves out of hold too
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

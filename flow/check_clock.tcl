@@ -2,8 +2,7 @@ source flow/setup.tcl
 load_design final
 set ::clock_tree_built 1
 load_constraints
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_for_timing build/check_clock.spef
 
 # limits from the environment, so that a tightened one can be tried
 set insertion_limit 350.0
@@ -49,6 +48,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set latest {}
 set earliest {}
 set counts {register 0 sram 0}
+set slowest {}
 dict for {name kind} $sinks {
     with_output_to_variable text {report_arrival -scene ss -digits 3 [get_pins $name]}
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -62,6 +62,10 @@ dict for {name kind} $sinks {
         set earliest [list $time $name]
     }
     dict incr counts $kind
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slowest eq "" || $slew > [lindex $slowest 0]} {
+        set slowest [list $slew $name]
+    }
 }
 if {[dict get $counts register] == 0} {
     error "check_clock: no register on clk"
@@ -72,6 +76,7 @@ set skew [expr {$insertion - [lindex $earliest 0]}]
 puts [format "check_clock: %d register and %d SRAM clock pins of clk at SS" [dict get $counts register] [dict get $counts sram]]
 puts [format "check_clock: earliest %.1f ps at %s" {*}$earliest]
 puts [format "check_clock: latest %.1f ps at %s" {*}$latest]
+puts [format "check_clock: clock slew %.1f ps at %s" {*}$slowest]
 puts [format "check_clock: insertion delay %.1f ps (limit %.1f), skew %.1f ps (limit %.1f)" \
     $insertion $insertion_limit $skew $skew_limit]
 

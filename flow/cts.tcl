@@ -23,8 +23,8 @@ foreach iterm [$clock_net getITerms] {
 clock_tree_synthesis \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L \
-    -max_skew 45 \
-    -apply_ndr none
+    -apply_ndr root_only \
+    {*}$cts_options
 
 set ::clock_tree_built 1
 load_constraints
@@ -157,23 +157,19 @@ report_worst_slack -min -digits 1
 # functional repair at SS and FF together
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+repair_hold
 detailed_placement
 
-# shift repair: the functional clocks go, and with them their exceptions; scan_en stays free,
-# because an ICG with SE held at 1 passes no edge in the timer and its flops would go untimed
-delete_clock [all_clocks]
-read_sdc constraints/shift.sdc
-unset_case_analysis [get_ports scan_en]
+# shift repair: the functional clocks go, and with them their exceptions
+use_shift_constraints
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin 15
+repair_hold
 detailed_placement
 check_placement -verbose
 
 # back to functional constraints for the reports
-delete_clock [all_clocks]
-load_constraints
+use_functional_constraints
 estimate_parasitics -placement
 report_clock_latency -corner ss -digits 1
 report_worst_slack -max -digits 1

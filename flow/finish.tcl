@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_design route
+load_design eco
 
 # a net may not share its name with an instance in the netlist that sign-off reads
 set block [ord::get_db_block]
@@ -18,6 +18,5 @@ write_def build/final.def
 write_verilog build/final.v
 
 # parasitics of the final layout
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef build/final.spef

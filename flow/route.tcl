@@ -24,23 +24,12 @@ detailed_route \
     -output_drc build/logs/route_drc.rpt \
     -verbose 1
 
-# repair on extracted wires
-set_extraction_rules_file $platform/rcx_patterns.rules
-repair_routed_timing -setup_margin 5 -hold_margin 10
-
-# fill every gap in the rows
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement -verbose
-
-# routed timing at SS and FF
-extract_parasitics -for_timing
+# routed timing at SS and FF, before the repair of the eco stage
+extract_for_timing build/route.spef
 report_clock_latency -corner ss -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
-report_checks -path_delay max -group_path_count 5 -format end -digits 1
-report_checks -path_delay min -group_path_count 5 -format end -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 drt::check_drc -output_file build/logs/route_check_drc.rpt
 

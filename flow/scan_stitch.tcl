@@ -89,7 +89,7 @@ foreach inst [$block getInsts] {
     lassign [center $inst] x y
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
-    dict lappend flops $domain [list $row $key $inst]
+    dict lappend flops $domain [list $row $key $inst [[[$inst findITerm CLK] getNet] getName] $x $y]
 }
 
 # first stages of synchronizers, and other flops that take data from the other clock
@@ -102,9 +102,26 @@ dict for {inst domain} $domains {
         }
     }
 }
+# the flops of one clock gate follow one another, because a scan path between two branches of
+# the tree sees their skew and needs hold cells; branches are taken in the order of their centres
 foreach domain {clk ring_clk} {
-    set ordered [lsort -integer -index 1 [dict get $flops $domain]]
-    dict set flops $domain [lmap entry [lsort -integer -index 0 $ordered] {lindex $entry 2}]
+    set branches {}
+    foreach entry [dict get $flops $domain] {
+        dict lappend branches [lindex $entry 3] $entry
+    }
+    set order {}
+    dict for {net members} $branches {
+        set x [expr {round([tcl::mathop::+ {*}[lmap entry $members {lindex $entry 4}]] / double([llength $members]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap entry $members {lindex $entry 5}]] / double([llength $members]))}]
+        set row [expr {$y / $band}]
+        lappend order [list $row [expr {$row % 2 ? -$x : $x}] $members]
+    }
+    set ordered {}
+    foreach branch [lsort -integer -index 0 [lsort -integer -index 1 $order]] {
+        set members [lsort -integer -index 0 [lsort -integer -index 1 [lindex $branch 2]]]
+        lappend ordered {*}[lmap entry $members {lindex $entry 2}]
+    }
+    dict set flops $domain $ordered
 }
 
 # every chain starts on clk flops and ends on ring_clk flops, so scan_out is timed on ring_clk

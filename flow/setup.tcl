@@ -25,6 +25,13 @@ foreach {corner tag} {ss SS ff FF} {
     }
 }
 
+# options of the place-and-route tool in use, from the hook of the make include
+set cts_options {}
+set hold_repair_options {}
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
+
 proc load_design {stage} {
     global top platform lef_dir vt_list sram_masters
     if {$stage eq "netlist"} {
@@ -48,12 +55,45 @@ proc load_design {stage} {
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICG*}
+
+    # the delay cells serve hold repair, which would otherwise chain plain buffers
+    unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 }
 
 # constraints are read again once the clock tree is built (set ::clock_tree_built 1 first)
 proc load_constraints {} {
     global sdc_file
     read_sdc $sdc_file
+}
+
+# parasitics of the routed wires for the timer
+proc extract_for_timing {spef} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
+# shift constraints in place of the functional ones; scan_en stays free, because the timer
+# passes no edge through a clock gate whose test enable is held at 1
+proc use_shift_constraints {} {
+    delete_clock [all_clocks]
+    read_sdc constraints/shift.sdc
+    unset_case_analysis [get_ports scan_en]
+}
+
+proc use_functional_constraints {} {
+    delete_clock [all_clocks]
+    load_constraints
+}
+
+# hold repair to 6 ps over the SDC's 8 ps of hold uncertainty; the margin is carried as
+# uncertainty, so that the repair pads no end that already meets it
+proc repair_hold {} {
+    global hold_repair_options
+    set_clock_uncertainty -hold 14 [all_clocks]
+    repair_timing -hold {*}$hold_repair_options
+    set_clock_uncertainty -hold 8 [all_clocks]
 }
 
 proc save_stage {stage} {
