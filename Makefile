@@ -87,11 +87,11 @@ check-clock: build/final.odb
 	fi
 	@grep -E 'check_clock: [1-9] failed' build/logs/check_clock_bad.log
 
-# the whole chain to GDS, the sign-off command into its default folder,
+# the whole chain to GDS and the hand-off views, the sign-off command into its default folder,
 # then the project's own checks and the reports on the final layout
 OWN_CHECKS = check-floorplan check-clock reset-x scan-shift gated-share slvt-share power-ratios
 SIGNOFF_ARGS ?=
-signoff: build/final.gds runs/layout.png
+signoff: build/final.gds views runs/layout.png
 	rm -f build/signoff.failed
 	signoff run signoff/shale_blc.toml -j 8 $(SIGNOFF_ARGS) || touch build/signoff.failed
 	$(MAKE) --no-print-directory reports
@@ -135,3 +135,4 @@ image-placed: build/placed.def flow/image.tcl
 	convert build/placed_full.png -resize 720x -colors 64 runs/placed.png
 
 include checks/checks.mk
+include flow/views.mk

@@ -51,6 +51,14 @@ sources.VSS = [
     ["M9", 195.076, 0.5], ["M9", 195.076, 126.4],
 ]
 
+[[rebuilt]]
+committed = "views/shale_blc.lef"
+built = "build/views/shale_blc.lef"
+
+[[rebuilt]]
+committed = "views/shale_blc_*.lib"
+built = "build/views/shale_blc_*.lib"
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.v"]

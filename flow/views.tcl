@@ -1,0 +1,11 @@
+set_thread_count 4
+source flow/views_block.tcl
+
+# clocks propagated through the built tree, so the arcs carry the insertion delay
+set ::clock_tree_built 1
+read_sdc build/views_work/func_model.sdc
+set_propagated_clock [all_clocks]
+
+set start [clock milliseconds]
+write_timing_model -library_name shale_blc_$corner -cell_name shale_blc build/views_work/shale_blc_$corner.lib
+puts [format "views: Liberty at %s written in %.1f s" $tag [expr {([clock milliseconds] - $start) / 1000.0}]]

@@ -1,0 +1,72 @@
+set_thread_count 4
+set side $::env(VIEW_SIDE)
+set corner [string tolower $::env(VIEW_CORNER)]
+
+# the routed block, flat, with its own constraints
+if {$side eq "block"} {
+    source flow/views_block.tcl
+    set ::clock_tree_built 1
+    read_sdc constraints/func.sdc
+    set_propagated_clock [all_clocks]
+    set arrivals [lmap clock {clk ring_clk} {format %.1f [mean_clock_arrival $clock]}]
+
+# an empty parent at the block's outline, with the abstract, the model and the parent's budgets
+} elseif {$side eq "parent"} {
+    set platform $::env(FLOW_HOME)/platforms/asap7
+    define_corners $corner
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    read_lef build/views/shale_blc.lef
+    # the kit's cell LEF for its row site alone, which the floorplan needs
+    read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_liberty build/views/shale_blc_$corner.lib
+    read_verilog build/views_work/parent.v
+    link_design shale_blc_parent
+
+    set master [[ord::get_db] findMaster shale_blc]
+    set scale [[ord::get_db_tech] getDbUnitsPerMicron]
+    set outline [list 0 0 [expr {[$master getWidth] / double($scale)}] [expr {[$master getHeight] / double($scale)}]]
+    initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
+    place_inst -name u_blc -location {0 0} -status FIXED
+
+    read_sdc build/views/shale_blc_func.sdc
+    set_propagated_clock [all_clocks]
+    set arrivals {- -}
+} else {
+    error "views_check: VIEW_SIDE must be block or parent, not $side"
+}
+
+# port groups by interface and direction, clocks left out
+set groups {}
+foreach {way ports} [list in [all_inputs -no_clocks] out [all_outputs]] {
+    foreach port $ports {
+        regsub {\[\d+\]$} [get_full_name $port] {} name
+        regexp {^([sm]_axis|ring|scan)_} $name -> name
+        dict lappend groups [list $name $way] $port
+    }
+}
+
+proc worst_slack {direction ports delay} {
+    set worst ""
+    foreach end [find_timing_paths -$direction $ports -path_delay $delay -group_path_count 1] {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        return -
+    }
+    format %.1f $worst
+}
+
+set channel [open build/views_work/check_${side}_$corner.tsv w]
+puts $channel [join [list arrivals {*}$arrivals] \t]
+dict for {key ports} $groups {
+    lassign $key name way
+    set direction [expr {$way eq "in" ? "from" : "to"}]
+    set setup [worst_slack $direction $ports max]
+    set hold [worst_slack $direction $ports min]
+    puts "views_check: $side $corner $name $way setup $setup hold $hold"
+    puts $channel [join [list $name $way $setup $hold] \t]
+}
+close $channel
