@@ -4,16 +4,16 @@ shale_blc,bench_activity_start_ns,53291.2
 shale_blc,bench_frame_gap_cycles,21
 shale_blc,bench_gpixels_per_s,1.0623
 shale_blc,bench_latency_cycles,18
-shale_blc,cell_area_um2,9315.98
+shale_blc,cell_area_um2,8760.83
 shale_blc,core_area_um2,25057.8
 shale_blc,die_area_um2,25765.8
-shale_blc,excepted_endpoints,3040
-shale_blc,exceptions,6
-shale_blc,hold_slack_ns,0.009562
+shale_blc,excepted_endpoints,4543
+shale_blc,exceptions,7
+shale_blc,hold_slack_ns,0.007411
 shale_blc,max_delays_ns,0.941
 shale_blc,period_ns,0.941
-shale_blc,power_mw,61.842
-shale_blc,setup_slack_ns,0.021814
+shale_blc,power_mw,61.4028
+shale_blc,setup_slack_ns,0.043223
 shale_blc,synth_cells,48380
 shale_blc,timed_endpoints,43134
-shale_blc,wire_length_um,392134
+shale_blc,wire_length_um,398265
