@@ -246,6 +246,17 @@ r + 1 is written only after row r + 1 is filtered. At 128 x 160 that is word
 1, which holds row 1, columns 2 and 3, and is needed by the first lines of
 the next frame before the last grid row is filtered.
 
+A grid macro's chip enable is high only in a cycle with a write to that macro
+or a granted read of it. The block is idle from the time the filter has
+written the last word of a frame's grid and the first window of the next
+frame is loaded until a pixel, a commit or a reset arrives, and no grid macro
+is enabled in that time.
+
+No grid macro is written while the filter is in reset. ``rst_n`` passes the
+two port stages before it resets the filter, so a write issued before then
+can still land at the first three ``clk`` edges that sample ``rst_n`` low. No
+write lands three edges after an edge at which ``rst_n`` is sampled low.
+
 Grid validity
 -------------
 
@@ -473,16 +484,45 @@ built and gets its own buffer in the pin channel beside the SRAM, driven from
 the tree net whose arrival brings the pin closest to the mean arrival of the
 flops. The builder would otherwise give the SRAMs a separate macro tree that
 clocks them well ahead of the flops, and the hold repair on their inputs would
-grow. About 8,800 sinks at this depth give an insertion delay near 230 ps, well
+grow. About 8,800 sinks at this depth give an insertion delay near 220 ps, well
 inside the 350 ps cap, which leaves room for the port flops of the neighbours
 that are balanced to the same target.
+
+The root nets of both trees (the clock ports, the first level of each tree and
+the delay chain of ``ring_clk``) are routed with double spacing on every layer.
+They are the longest clock wires, and the spacing takes most of their coupling
+away, which moves every edge of the block and which the sign-off does not
+time. The rule took 8.5 ps off the insertion delay and changed neither skew nor
+routing (runs/r06). The trunk and leaf levels have no rule, because the trunk
+levels gave no further gain and left a router violation beside a ruled net.
+
+Timing repair
+-------------
+
+Setup is repaired to a margin of 10 ps at placement and after the clock tree,
+and to 5 ps on the routed layout. Hold is repaired to 6 ps beyond the 8 ps of
+hold uncertainty in the SDC, because the timing of a block inside its parent
+reads a few ps worse than the block alone. The margin is applied as extra
+clock uncertainty while the repair runs, so that no end that already meets it
+gets a cell. The kit's delay cells (``HB1xp67`` to ``HB4xp67``) are free for
+hold repair, while other ``xp`` cells stay barred.
+
+The last repair runs on the routed layout as an ECO stage with its own
+database: repair on the extracted wires, incremental global routing, the wires
+of every net whose cells or pins moved removed, and detailed routing again.
+In shift mode the repair leaves ``scan_en`` free, because the timer passes no
+edge through a clock gate whose test enable is held at 1.
 
 Scan
 ----
 
 Every flop is replaced by a scan flop after the floorplan, and the flops are
-stitched into 16 chains balanced to within one flop, by location after global
-placement. A chain that passes from ``clk`` flops to ``ring_clk`` flops has a
+stitched into 16 chains balanced to within one flop after global placement.
+The flops behind one clock gate follow one another in a chain, in a serpentine
+over 8 um bands, and the gates' groups follow one another in the order of their
+centres. A scan path then rarely crosses from one branch of the clock tree to
+another, where the skew between branches would need a hold cell on almost every
+link. A chain that passes from ``clk`` flops to ``ring_clk`` flops has a
 lockup latch. No chain ends on the first stage of a synchronizer. The SRAMs
 are not on the chains. ``scan_en`` is also the test enable of every clock
 gate.
