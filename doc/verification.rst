@@ -9,6 +9,11 @@ of at most 24 cycles, ``s_axis_tready`` low in the cycle after a frame's last pi
 frame, a gap of at most 32 cycles between frames, the ring forwarding delay of three cycles, and no unknown
 handshake after reset. A run ends with ``BENCH PASS`` only when every check passed.
 
+The simulation model of the grid macros (``tb/macros/fakeram_256x64.v``) also checks the two pin rules of
+:doc:`specification`, Grid store, and takes part in every run, on the RTL, on a netlist or on a mutant. The bench
+arms the write rule in every run from its own copy of ``rst_n``, and the enable rule in run ``idle`` from the
+8,192nd idle cycle on, long after the filter's tail. A broken rule is reported as an error and fails the run.
+
 Runs
 ----
 
@@ -35,7 +40,8 @@ Runs
        commit, a commit in vertical blanking, a commit before the first frame after reset
    * - ``clk_reset``
      - ``rst_n`` alone in mid-frame with the output buffer full and a commit pending, a transfer in the first
-       cycle after it, minimum-length resets stepped across a transfer, a commit loaded at an early TUSER
+       cycle after it, a reset that meets the last grid write of a frame's filter tail, minimum-length resets
+       stepped across a transfer, a commit loaded at an early TUSER
    * - ``ring_reset``
      - ``ring_rst_n`` alone after each byte of a packet, a packet in the first cycle after it, a pending commit
        withdrawn, resets stepped through a commit handshake, pixels flowing throughout
@@ -46,7 +52,8 @@ Runs
    * - ``half_load``
      - a frame in line bursts, one line at full rate and one line idle; half-load activity
    * - ``idle``
-     - one frame, then 98,304 idle cycles; idle activity
+     - one frame, then 98,304 idle cycles; idle activity, and no grid macro enabled from the 8,192nd idle
+       cycle on
 
 The runs ``workload``, ``half_load`` and ``idle`` print the same activity window (``activity_start_ns`` and
 ``activity_end_ns``) for the power ratios.
@@ -65,12 +72,15 @@ Known weaknesses
   or wrong load, but cannot tell a loaded commit from a withdrawn one.
 * Writes that land in a pending commit window are resolved by reading the staging registers back.
 * ``scan_out`` is not checked by the bench; the scan shift simulation covers the chains.
+* The reset that meets the last grid write of a filter tail in run ``clk_reset`` is placed by a cycle count
+  taken from a simulation of the RTL. A change to the filter's timing moves it off the write, and the lost reset
+  of the grid write enable then survives the mutant draw again.
 
 Surviving mutants
 -----------------
 
-The sign-off mutant draw leaves four survivors that no test at the ports can catch. Each was worked through
-with the RTL, and two of them were also simulated with the mutant applied by hand.
+The sign-off mutant draw leaves two survivors that no test at the ports can catch. Each was worked through
+with the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +94,23 @@ with the RTL, and two of them were also simulated with the mutant applied by han
    * - ``downsample.v``: bit 13 of a block sum inverted
      - a block sum passes that register four times, and four times 8192 is 0 modulo 16384, so every complete
        block mean is exact; an incomplete block row only occurs in a frame whose grid is never used
+
+The block sum mutant was also given once to the equivalence checker, as a synthesized netlist of the mutated RTL
+against the reference of the RTL, in the job of the placed netlist's proof with a budget of 15 minutes. It was
+not proved. The job compares the SRAMs at their pins, and the mutant stores the sum in the row accumulator with
+bit 13 inverted after the first and third line of a block row, so the checker found a difference at the write
+data of ``u_row_acc`` within two minutes, named ``d_sum1[13]`` as its cause, and left the ports undecided. The
+argument above stands.
+
+Two mutants that survived earlier draws are caught by the pin checks of the grid macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - caught by
    * - ``grid_store.v``: a grid macro's chip enable stuck at 1
-     - only adds idle reads; the read data is used only after a granted read of that macro, with the same address
+     - run ``idle``, where the enable is high in the idle stretch
    * - ``bilateral.v``: the reset of the grid write enable lost
-     - at most one stray grid write at reset; both grids are invalid after reset and the filter rewrites every
-       word of a grid before a frame reads it (25 random starts with the mutant applied by hand passed)
+     - run ``clk_reset``, whose reset meets the last grid write of a filter tail; the write stays pending and
+       lands three edges after ``rst_n`` is sampled low

@@ -55,6 +55,13 @@ module shale_blc_tb;
     // power window of runs workload, half_load and idle
     localparam int WINDOW_CYCLES = 2 * 256 * 192;
 
+    // past the filter's tail after a frame, about 5,400 cycles at 1440 x 3200
+    localparam int IDLE_SETTLE_CYCLES = 8192;
+
+    // idle cycles after the last pixel of a 128 x 160 frame that bring rst_n to the filter in the cycle in
+    // which it raises the frame's last grid write; read off an RTL simulation, so it follows the filter's timing
+    localparam int TAIL_WRITE_CYCLES = 134;
+
     typedef struct packed {
         logic [1:0] kind;
         logic [29:0] data;
@@ -430,6 +437,9 @@ module shale_blc_tb;
         rst_history = {rst_history[2:0], rst_n === 1'b1};
         if (rst_history[1:0] == 2'b01)
             clk_reset_release();
+
+        // no grid write three edges after rst_n is sampled low: two port stages, then the filter's reset
+        grid_pin_checks::no_write = !rst_history[3];
 
         // nothing is judged before the first reset has cleared the handshakes
         if (!rst_history[2])
@@ -1538,6 +1548,10 @@ module shale_blc_tb;
         push_clk_reset(4);
         push_frame(128, 160, PICTURE_SCENE, 43, LOAD_FULL, 1'b1);
         push_frame(128, 160, PICTURE_RAMP, 44, LOAD_FULL, 1'b0);
+
+        // reset that meets the last grid write of the frame's filter tail
+        push_idle(TAIL_WRITE_CYCLES);
+        push_clk_reset(4);
         while (clk_resets == releases)
             @(posedge clk);
         sink_mode = SINK_ALWAYS;
@@ -1829,7 +1843,10 @@ module shale_blc_tb;
         push_frame(256, 192, PICTURE_SCENE, 1, LOAD_FULL, 1'b1);
         drain();
         window_start = edge_time;
-        repeat (WINDOW_CYCLES) @(posedge clk);
+        repeat (IDLE_SETTLE_CYCLES) @(posedge clk);
+        grid_pin_checks::no_enable <= 1'b1;
+        repeat (WINDOW_CYCLES - IDLE_SETTLE_CYCLES) @(posedge clk);
+        grid_pin_checks::no_enable <= 1'b0;
         if (pixels_out != pixels_in)
             fail("pixels appeared while the source was idle");
         report_window(window_start);
@@ -1928,6 +1945,9 @@ module shale_blc_tb;
         for (int index = 0; index < 256; index = index + 1)
             staging_mirror[index] = reset_value(8'(index));
         config_defaults();
+        grid_pin_checks::no_enable = 1'b0;
+        grid_pin_checks::no_write = 1'b0;
+        grid_pin_checks::faults = 0;
 
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
@@ -1976,6 +1996,8 @@ module shale_blc_tb;
             fail("no pixel was checked");
         if (pixels_changed == 0 && expect_correction)
             fail("no pixel was corrected, so the gain path went unchecked");
+        if (grid_pin_checks::faults != 0)
+            fail($sformatf("grid macro pins broke a rule %0d times", grid_pin_checks::faults));
         if (errors == 0)
             $display("BENCH PASS");
         else

@@ -1,3 +1,11 @@
+// the testbench arms the pin checks of the grid macros through these
+package grid_pin_checks;
+    localparam int REPORT_LIMIT = 5;
+    bit no_enable = 1'b0;
+    bit no_write = 1'b0;
+    int faults = 0;
+endpackage
+
 module fakeram_256x64 (
     output reg  [63:0] rd_out,
     input  wire [7:0]  addr_in,
@@ -17,6 +25,20 @@ module fakeram_256x64 (
             rd_out <= mem[addr_in];
         end else begin
             rd_out <= {64{1'bx}};
+        end
+    end
+
+    // pin checks
+    always @(posedge clk) begin
+        if (ce_in && grid_pin_checks::no_enable) begin
+            grid_pin_checks::faults = grid_pin_checks::faults + 1;
+            if (grid_pin_checks::faults <= grid_pin_checks::REPORT_LIMIT)
+                $error("chip enable high while the block is idle");
+        end
+        if (ce_in && we_in && grid_pin_checks::no_write) begin
+            grid_pin_checks::faults = grid_pin_checks::faults + 1;
+            if (grid_pin_checks::faults <= grid_pin_checks::REPORT_LIMIT)
+                $error("write while the logic is in reset");
         end
     end
 
