@@ -2,15 +2,17 @@ VIEWS = build/views
 VIEWS_WORK = build/views_work
 VIEW_CORNERS = ss tt ff
 VIEW_CHECK_CORNERS = ss ff
+VIEW_CHECK_LIMIT = 30
 VIEW_MODES = func shift
 VIEW_COMMITTED = shale_blc.lef $(foreach corner,$(VIEW_CORNERS),shale_blc_$(corner).lib)
+VIEW_SDC = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),shale_blc_$(mode)_$(corner).sdc))
 
-.PHONY: views views-commit views-check views-pins-case
+.PHONY: views views-commit views-check views-pins-case views-check-case
 .PRECIOUS: build/stamps/views_lib_%.sha build/stamps/views_check_block_%.sha build/stamps/views_check_parent_%.sha \
 	$(VIEWS_WORK)/%_model.sdc $(VIEWS_WORK)/shale_blc_%.lib $(VIEWS_WORK)/check_block_%.tsv $(VIEWS_WORK)/check_parent_%.tsv
 views: $(VIEWS)/shale_blc.gds $(VIEWS)/shale_blc.lef $(VIEWS)/shale_blc.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/shale_blc_$(corner).lib $(VIEWS)/shale_blc_$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),$(VIEWS)/shale_blc_$(mode).sdc)
+	$(addprefix $(VIEWS)/,$(VIEW_SDC))
 
 # one layout tool session: script, log name, environment
 define view_session
@@ -60,28 +62,31 @@ $(VIEWS_WORK)/shale_blc_%.lib: build/stamps/views_lib_%.sha
 $(VIEWS)/shale_blc_%.lib: $(VIEWS_WORK)/shale_blc_%.lib
 	{ echo '/* $(call VIEW_LINE,views,build/final.odb) */'; sed '1{\|^/\*.*\*/$$|d}' $<; } > $@
 
-# the parent's constraints for the block in each mode, and the parent netlist of the check
-build/stamps/views_parent.sha: $(VIEWS)/shale_blc.lef $(VIEWS)/shale_blc_ss.lib \
+# the parent's constraints for the block in each mode and at each corner, with the clock insertion
+# of that corner's model, and the parent netlist of the check
+build/stamps/views_parent.sha: $(VIEWS)/shale_blc.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/shale_blc_$(corner).lib) \
 		$(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/$(mode)_model.sdc) flow/views_parent.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
 
-$(VIEWS_WORK)/parent.v $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/shale_blc_$(mode).sdc) &: build/stamps/views_parent.sha
+$(VIEWS_WORK)/parent.v $(addprefix $(VIEWS_WORK)/,$(VIEW_SDC)) &: build/stamps/views_parent.sha
 	$(call view_session,views_parent,views_parent)
+	@grep '^views_parent:' build/logs/views_parent.log
 
+VIEW_SDC_SOURCE = constraints/$(firstword $(subst _, ,$(1))).sdc and shale_blc_$(lastword $(subst _, ,$(1))).lib
 $(VIEWS)/shale_blc_%.sdc: $(VIEWS_WORK)/shale_blc_%.sdc
-	{ echo '# $(call VIEW_LINE,views_parent,constraints/$*.sdc)'; grep -v -e '^#' -e '^current_design ' $<; } > $@
+	{ echo '# $(call VIEW_LINE,views_parent,$(call VIEW_SDC_SOURCE,$*))'; grep -v -e '^#' -e '^current_design ' $< | sed 's/ *$$//'; } > $@
 
 # the committed LEF and Liberty, copied from a build of the final layout
 views-commit: views
 	@mkdir -p views
 	cp $(addprefix $(VIEWS)/,$(VIEW_COMMITTED)) views/
 
-# port slack of the block timed flat against that of an empty parent with the abstract and the
-# model, at SS and FF
+# port slack of the block timed flat against that of an empty parent with the abstract, the model
+# and the parent's constraints, at SS and FF, where every group must agree within the limit in ps
 build/stamps/views_check_block_%.sha: build/final.odb $(VIEWS)/shale_blc_%.spef constraints/func.sdc \
 		flow/views_check.tcl flow/views_block.tcl FORCE
 	$(call stamp,$(PNR_VERSION) $(VT_LIST))
-build/stamps/views_check_parent_%.sha: $(VIEWS)/shale_blc.lef $(VIEWS)/shale_blc_%.lib $(VIEWS)/shale_blc_func.sdc \
+build/stamps/views_check_parent_%.sha: $(VIEWS)/shale_blc.lef $(VIEWS)/shale_blc_%.lib $(VIEWS)/shale_blc_func_%.sdc \
 		$(VIEWS_WORK)/parent.v flow/views_check.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
 
@@ -90,9 +95,22 @@ $(VIEWS_WORK)/check_block_%.tsv: build/stamps/views_check_block_%.sha
 $(VIEWS_WORK)/check_parent_%.tsv: build/stamps/views_check_parent_%.sha
 	$(call view_session,views_check,views_check_parent_$*,VIEW_SIDE=parent VIEW_CORNER=$*)
 
-views-check: views-pins-case flow/views_table.py \
+views-check: views-pins-case views-check-case flow/views_table.py \
 		$(foreach side,block parent,$(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEWS_WORK)/check_$(side)_$(corner).tsv))
-	python3 flow/views_table.py $(VIEWS_WORK) $(VIEW_CHECK_CORNERS)
+	python3 flow/views_table.py --limit $(VIEW_CHECK_LIMIT) $(VIEWS_WORK) $(VIEW_CHECK_CORNERS)
+
+# the parent's constraints at SS without the latency of the virtual clocks, so that the budgets
+# refer to the clock edge at the block's pins, which the comparison must refuse
+views-check-case: $(VIEWS)/shale_blc_func_ss.sdc $(VIEWS_WORK)/check_block_ss.tsv $(VIEWS_WORK)/parent.v flow/views_table.py
+	@mkdir -p $(VIEWS_WORK)/cases
+	grep -v '^set_clock_latency' $< > $(VIEWS_WORK)/cases/no_latency.sdc
+	VIEW_SIDE=parent VIEW_CORNER=ss VIEW_SDC=$(VIEWS_WORK)/cases/no_latency.sdc VIEW_TABLE=$(VIEWS_WORK)/cases/check_parent_ss.tsv \
+		$(PNR) -log build/logs/views_check_case.log flow/views_check.tcl > /dev/null 2>&1 || { tail -30 build/logs/views_check_case.log; exit 1; }
+	cp $(VIEWS_WORK)/check_block_ss.tsv $(VIEWS_WORK)/cases/
+	@if python3 flow/views_table.py --limit $(VIEW_CHECK_LIMIT) $(VIEWS_WORK)/cases ss > $(VIEWS_WORK)/cases/table.log 2>&1; then \
+		echo "views_table passed a parent without the clock latency"; exit 1; \
+	fi
+	@grep 'views_table: .* differ from the block' $(VIEWS_WORK)/cases/table.log
 
 # the abstract without one VDD strap, which the pin check must refuse
 views-pins-case: $(VIEWS)/shale_blc.lef

@@ -1,6 +1,10 @@
 set_thread_count 4
 set side $::env(VIEW_SIDE)
 set corner [string tolower $::env(VIEW_CORNER)]
+set table_file build/views_work/check_${side}_$corner.tsv
+if {[info exists ::env(VIEW_TABLE)]} {
+    set table_file $::env(VIEW_TABLE)
+}
 
 # the routed block, flat, with its own constraints
 if {$side eq "block"} {
@@ -8,7 +12,19 @@ if {$side eq "block"} {
     set ::clock_tree_built 1
     read_sdc constraints/func.sdc
     set_propagated_clock [all_clocks]
-    set arrivals [lmap clock {clk ring_clk} {format %.1f [mean_clock_arrival $clock]}]
+
+    # mean arrival of each clock, and the early and late arrival at the register that its
+    # budgets refer to
+    set arrivals {}
+    foreach clock {clk ring_clk} {
+        set reference [lindex [at_mean_arrival $clock] end]
+        with_output_to_variable text {report_arrival -digits 3 $reference}
+        set pattern [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock]
+        if {![regexp $pattern $text -> early late]} {
+            error "views_check: no rising arrival of $clock at [get_full_name $reference]"
+        }
+        lappend arrivals {*}[lmap time [list [mean_clock_arrival $clock] $early $late] {format %.1f $time}]
+    }
 
 # an empty parent at the block's outline, with the abstract, the model and the parent's budgets
 } elseif {$side eq "parent"} {
@@ -28,9 +44,13 @@ if {$side eq "block"} {
     initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
     place_inst -name u_blc -location {0 0} -status FIXED
 
-    read_sdc build/views/shale_blc_func.sdc
+    set sdc_file build/views/shale_blc_func_$corner.sdc
+    if {[info exists ::env(VIEW_SDC)]} {
+        set sdc_file $::env(VIEW_SDC)
+    }
+    read_sdc $sdc_file
     set_propagated_clock [all_clocks]
-    set arrivals {- -}
+    set arrivals [lrepeat 6 -]
 } else {
     error "views_check: VIEW_SIDE must be block or parent, not $side"
 }
@@ -59,7 +79,7 @@ proc worst_slack {direction ports delay} {
     format %.1f $worst
 }
 
-set channel [open build/views_work/check_${side}_$corner.tsv w]
+set channel [open $table_file w]
 puts $channel [join [list arrivals {*}$arrivals] \t]
 dict for {key ports} $groups {
     lassign $key name way

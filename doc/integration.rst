@@ -1,0 +1,500 @@
+Shale-BLC integration
+=====================
+
+Shale-BLC is delivered as one flat hard macro, ``shale_blc``, of 203.04 x 126.90 um in the ASAP7 kit. It runs
+its pixel path on ``clk`` at 941 ps and its register ring on ``ring_clk`` at 100 MHz, and it is fed from M9
+straps that the parent continues across its north and south edges. The chip places two copies, one in the
+primary pipe and one in the cover-screen pipe. The function and the register map are given in
+:doc:`specification` and :doc:`interface`.
+
+Every figure on this page comes from run r07, a whole ``make signoff`` in a clean clone of commit bf87f98.
+
+Views
+-----
+
+``make views`` builds the views from the final database into ``build/views/``. The LEF and the three Liberty
+files are also committed in ``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``shale_blc.lef``
+     - abstract: outline, signal pins, VDD and VSS pins on the M9 straps, every metal blocked
+   * - ``shale_blc_ss.lib``, ``shale_blc_tt.lib``, ``shale_blc_ff.lib``
+     - timing model in functional mode, with the clock tree delays in its arcs
+   * - ``shale_blc_<mode>_<corner>.sdc``, six files for ``func`` and ``shift`` at ``ss``, ``tt`` and ``ff``
+     - the port budgets for the parent (see `Constraints for the parent`_)
+   * - ``shale_blc.gds``
+     - layout, with the SRAMs as abstracts
+   * - ``shale_blc.v``
+     - final netlist, with the scan chains
+   * - ``shale_blc_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics, one extraction under three names, as the kit's rules hold one corner
+
+Placement
+---------
+
+The outline is 203.04 x 126.90 um (3,760 sites of 0.054 um by 470 rows of 0.27 um), with its origin at the
+south-west corner. The abstract blocks M1 to M9 and the LVT implant layers over the whole outline, so the
+parent places no cell and routes no wire over the block. Its only shapes inside the outline are the pins:
+signal pins flush with the west, east and north edges, and the supply pins on M9. The outer 1.08 um of the
+block hold its supply ring, on M8 along the north and south edges and on M9 along the west and east edges.
+
+The block was laid out for R0, with the pixel input on the west edge, the output on the east edge, and the
+ring, scan, clock and reset pins on the north edge. Pins and straps are given here for R0. In any other
+orientation the straps move with the block, and the parent's M9 straps above and below it must follow them.
+
+Pins
+----
+
+Signal pins are 24 nm wide on the M4 tracks of the west and east edges and on the M5 tracks of the north edge,
+each 84 nm deep from the edge. The position is the pin centre along its edge, as y from the south edge on the
+west and east sides and as x from the west edge on the north side. The LEF gives every pin's rectangle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - side, layer
+     - position (um)
+     - clock
+   * - ``s_axis_tdata``
+     - in
+     - 30
+     - west, M4
+     - 48.012 to 52.524
+     - ``clk``
+   * - ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``
+     - in
+     - 1 each
+     - west, M4
+     - 53.964, 54.540, 54.636
+     - ``clk``
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - west, M4
+     - 54.060
+     - ``clk``
+   * - ``m_axis_tdata``
+     - out
+     - 30
+     - east, M4
+     - 36.012 to 44.748
+     - ``clk``
+   * - ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
+     - out
+     - 1 each
+     - east, M4
+     - 38.028, 38.412, 39.756
+     - ``clk``
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - east, M4
+     - 37.740
+     - ``clk``
+   * - ``clk``
+     - in
+     - 1
+     - north, M5
+     - 90.156
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - north, M5
+     - 41.292
+     - ``clk``
+   * - ``ring_clk``
+     - in
+     - 1
+     - north, M5
+     - 46.956
+     -
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - north, M5
+     - 45.132
+     - ``ring_clk``
+   * - ``ring_node_id``
+     - in
+     - 4
+     - north, M5
+     - 43.500 to 45.036
+     - ``ring_clk``
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - north, M5
+     - 43.116 (valid), 40.908 to 43.980 (data)
+     - ``ring_clk``
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - north, M5
+     - 46.764 (valid), 42.636 to 50.700 (data)
+     - ``ring_clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - north, M5
+     - 64.140
+     - ``clk``
+   * - ``scan_in``
+     - in
+     - 16
+     - north, M5
+     - 2.028 to 2.604 (bits 3 to 9), 199.308 to 200.940 (the others)
+     - ``clk``
+   * - ``scan_out``
+     - out
+     - 16
+     - north, M5
+     - 76.908 to 79.500
+     - ``ring_clk``
+
+The bits of a bus are not in order along the edge. The pin check of ``make views`` found every one of the 181
+pin shapes of the database in the LEF: 34 on M4 on the west edge, 34 on M4 on the east edge, 59 on M5 on the
+north edge and 54 supply shapes on M9.
+
+Supply
+------
+
+The block has one supply, VDD at 0.7 V, and its ground VSS. Each net has 25 straps on M9, 1.6 um wide, running
+the full height of the block from y = 0.08 to 126.82 um. The straps alternate every 4 um: VSS is centred at
+x = 3.076 + 8k um and VDD at 7.076 + 8k um, for k = 0 to 24. The sides of the supply ring on M9 are pins
+too (VDD at x = 0.08 to 0.48 and 202.56 to 202.96 um, VSS at 0.58 to 0.98 and 202.06 to 202.46 um), and the
+IR figures reach them only through the block's own grid.
+
+The parent must continue every strap across the north and the south edge, so that each strap is fed at both of
+its ends. The static IR figures assume this feed. The feed points are listed under ``[power]`` in
+``signoff/shale_blc.toml``, and the sign-off places a source on the 1.6 x 1.6 um square at each end of each
+strap (y = 0.08 to 1.68 and 125.22 to 126.82 um), 50 for each net, so a parent strap must overlap that square.
+With the workload's power (see `Power`_), the worst static drop at r07 was 10.1 mV on VDD (1.44%) and 8.4 mV on
+VSS (1.20%), against a limit of 2.5%. Each net carries 87.7 mA.
+
+The current of each strap end was read from the sign-off's IR folder (``build/signoff/shale_blc/ir/``). Its
+``VDD.current.csv`` and ``VSS.current.csv`` give the current in every resistor of the extracted grid, and the
+table gives, for each end square, the sum of the currents in the resistors that cross its boundary. The south
+ends of the straps over the SRAMs carry the most, up to 9.87 mA (VDD at x = 23.076 um, over the window
+memory).
+
+=========  ===========  ===========  =========  ===========  ===========
+VSS x um   south, mA    north, mA    VDD x um   south, mA    north, mA
+=========  ===========  ===========  =========  ===========  ===========
+    3.076         0.36         0.33      7.076         0.41         0.20
+   11.076         4.92         0.37     15.076         7.08         0.28
+   19.076         6.35         0.62     23.076         9.87         0.37
+   27.076         5.24         0.43     31.076         0.78         0.33
+   35.076         0.58         0.42     39.076         1.99         0.30
+   43.076         3.69         0.40     47.076         4.28         0.27
+   51.076         3.10         0.39     55.076         2.17         0.28
+   59.076         3.44         0.40     63.076         4.23         0.29
+   67.076         3.35         0.38     71.076         1.72         0.30
+   75.076         0.42         0.39     79.076         0.39         0.36
+   83.076         2.62         0.47     87.076         4.06         0.52
+   91.076         4.38         0.57     95.076         2.98         0.71
+   99.076         2.15         0.70    103.076         3.82         0.95
+  107.076         3.90         0.94    111.076         3.29         1.27
+  115.076         1.78         1.19    119.076         0.45         1.46
+  123.076         0.68         1.28    127.076         2.73         1.55
+  131.076         4.65         1.26    135.076         4.50         1.49
+  139.076         3.10         1.17    143.076         2.45         1.38
+  147.076         4.41         1.14    151.076         4.86         1.42
+  155.076         3.44         1.27    159.076         0.53         1.49
+  163.076         0.85         1.32    167.076         0.59         1.56
+  171.076         0.93         1.35    175.076         0.69         1.55
+  179.076         1.02         1.30    183.076         0.76         1.39
+  187.076         1.10         1.13    191.076         0.73         1.12
+  195.076         1.05         0.98    199.076         0.62         0.94
+=========  ===========  ===========  =========  ===========  ===========
+
+Clocks
+------
+
+``clk`` enters on the north edge and reaches 8,805 flop and latch clock pins and 9 SRAM clock pins through one
+level of clock gating (see :doc:`specification`, Clock gating and clock tree). The insertion delay is the
+arrival at those pins after the edge at the block's ``clk`` pin. The Liberty models carry it as their clock
+tree path, for an ideal edge at the pin and without a driver. The sign-off measures the mean arrival at the
+registers with a ``BUFx4`` driving the pin, midway between the early and late derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - model, earliest to latest sink (ps)
+     - sign-off, mean at the registers (ps)
+   * - ``clk``
+     - SS
+     - 185.5 to 235.2
+     - 231.6
+   * - ``clk``
+     - TT
+     - 140.1 to 175.2
+     - 171.2
+   * - ``clk``
+     - FF
+     - 114.8 to 140.9
+     - 137.7
+   * - ``ring_clk``
+     - SS
+     - 215.6 to 239.6
+     - 231.0
+   * - ``ring_clk``
+     - TT
+     - 159.2 to 175.1
+     - 169.9
+   * - ``ring_clk``
+     - FF
+     - 127.2 to 139.8
+     - 135.2
+
+The model's figures grow with the slew at the pin. At SS the earliest sink of ``clk`` moves from 185.5 ps at
+an ideal edge to 194.4 ps at 40 ps and 200.3 ps at 80 ps, and the latest from 235.2 to 243.8 and 249.5 ps.
+The project's own clock check gave an insertion of 252.2 ps to the latest sink and a skew of 35.9 ps at SS,
+against limits of 350 and 80 ps.
+
+The port budgets of the block are referred to the mean arrival of its clock at its registers, because the
+port flops of the neighbours are balanced to the same target. The parent's tree must therefore bring each
+neighbour's port flop to the arrival at the block's ``clk`` pin plus the block's insertion, about 231 ps at
+SS. A neighbour's port flop that is late on that target by some amount takes that amount from the setup
+budget of an input of the block and from the hold budget of an output, and an early one does the reverse.
+
+``ring_clk`` is asynchronous to ``clk`` in functional mode and runs at 100 MHz. Its insertion is close to
+that of ``clk``, and the ring's neighbours are balanced to it in the same way. Both copies take the same
+``ring_clk``.
+
+Resets
+------
+
+Both resets are active low and synchronous, and each passes two register stages at its port (see
+:doc:`specification`, Clocks and resets). Each is timed as an input of its own clock at the port budget, so
+the parent must release each one from a register on that clock, and both clocks must run while a reset is
+asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum length
+     - what it resets
+     - what keeps running
+   * - ``rst_n``
+     - ``clk``
+     - 4 cycles (3.8 ns)
+     - pixel pipeline, output buffer, frame and grid state, filter and commit acknowledge, and loads the
+       active configuration with its reset values
+     - the ring and the staging copy
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 4 cycles (40 ns)
+     - ring parser, ring output valid and refused bit, withdraws a commit request that ``clk`` has not
+       acknowledged, and loads the staging copy with its reset values
+     - the pixel path, with the active copy
+
+At power-up both resets are asserted, and ``rst_n`` is held until ``ring_rst_n`` has been low for at least
+4 ``ring_clk`` cycles, so that a commit request left by power-up is withdrawn before ``clk`` can load the
+staging copy. Later, either reset can be applied alone. A ring reset in the middle of a packet drops the
+packet, and a ``rst_n`` during a commit handshake loads the still pending request after the reset (see
+:doc:`interface`, Requests that meet).
+
+Two copies
+----------
+
+Each copy takes a node number on ``ring_node_id``, and executes the ring packets whose byte 0 carries it.
+The pins are tied to a constant, a different one for each copy, and may change only while ``ring_rst_n`` is
+asserted.
+
+The two copies sit in series on the ring: ``ring_out_valid`` and ``ring_out_data`` of the first drive
+``ring_in_valid`` and ``ring_in_data`` of the second, and the second drives the next node of the chip's ring.
+Every node forwards every byte, valid or not, three ``ring_clk`` cycles after it arrives (see
+:doc:`interface`, Register ring). The two copies therefore add six cycles, 60 ns, to the ring's round trip.
+The order of the copies on the ring does not matter to the firmware, which addresses a copy by its node
+number. Both copies can share ``ring_clk``, ``ring_rst_n`` and ``scan_en``. ``clk``, ``rst_n``, the pixel
+ports and the scan chains belong to each copy.
+
+Scan
+----
+
+Every flop of the block is on one of 16 scan chains, which run from ``scan_in[i]`` to ``scan_out[i]``. The
+SRAMs are not on the chains. ``scan_en`` selects shift and is also the test enable of every clock gate, so
+every gate is open while it is high. It must be 0 in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - lockup latches each
+     - first flop clocked by
+     - last flop clocked by
+   * - 0 to 7
+     - 647
+     - 1
+     - ``clk``
+     - ``ring_clk``
+   * - 8 to 15
+     - 646
+     - 1
+     - ``clk``
+     - ``ring_clk``
+
+Each chain passes once from ``clk`` flops to ``ring_clk`` flops, through a lockup latch that is transparent
+while ``clk`` is low. The chain lengths are those that the scan check traced in the final netlist of r07, and
+the first and last flops were taken from a timing session on the same layout.
+
+Shift runs at 100 MHz, with ``clk`` and ``ring_clk`` both driven from the tester at 10 ns and in phase, since
+the shift constraints time them as one. A chain of 647 flops takes 6.47 us to load. The scan check shifted
+1,358 cycles through all 16 chains of the final netlist in simulation with no wrong bit. At r07 the shift mode
+had 4,745 ps of setup slack at SS and 7.4 ps of hold slack at FF.
+
+Port budgets
+------------
+
+The budgets are in ps, referred to the mean clock arrival at the block's registers (see `Clocks`_). An input
+budget is the time that the neighbour may take from its clock edge to the block's pin, and an output budget
+is the time that the neighbour needs from the pin, its setup included. A minimum of 0 means that the data at
+the pin may change at the clock edge and not before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - functional, max / min
+     - shift, max / min
+   * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``, ``m_axis_tready``, ``rst_n``
+     - ``clk``
+     - input 380 / 0
+     - input 4000 / 0
+   * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``, ``s_axis_tready``
+     - ``clk``
+     - output 420 / 0
+     - output 4000 / 0
+   * - ``ring_rst_n``, ``ring_node_id``, ``ring_in_valid``, ``ring_in_data``
+     - ``ring_clk``
+     - input 4000 / 0
+     - input 4000 / 0
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - output 4000 / 0
+     - output 4000 / 0
+   * - ``scan_en``, ``scan_in``
+     - ``clk``
+     - input 380 / 0, with ``scan_en`` at 0
+     - input 4000 / 0
+   * - ``scan_out``
+     - ``ring_clk``
+     - output 4000 / 0
+     - output 4000 / 0
+
+The block was closed with a ``BUFx4_ASAP7_75t_L`` driving every input and 5 fF on every output, with 28 ps
+of setup and 8 ps of hold uncertainty on both clocks and derates of 0.95 early and 1.05 late (0.90 and 1.10
+on the SRAMs). In functional mode every path between ``clk`` and ``ring_clk`` is bounded to 941 ps and has no
+hold check. At r07 the block met its constraints with 43.2 ps of setup slack at SS and 7.4 ps of hold slack
+at FF.
+
+Constraints for the parent
+--------------------------
+
+Each file ``build/views/shale_blc_<mode>_<corner>.sdc`` holds the budgets of one mode at one corner, for a
+parent that holds the block by its LEF and its Liberty model of the same corner. It is written for an empty
+parent whose ports carry the names of the block's pins. It defines ``clk`` and ``ring_clk`` on those ports
+and, beside each, a virtual clock of the same period, ``clk_io`` and ``ring_clk_io``. Every port budget
+refers to a virtual clock, whose early and late latency are the earliest and the latest sink of the model at
+that corner, as in the table of `Clocks`_. The exceptions between ``clk`` and ``ring_clk`` name the virtual
+clocks too. The design-wide derates are kept, because the model has none of its own.
+
+To time a copy against its budgets, the parent reads the model and the file of the same corner:
+
+.. code-block:: tcl
+
+    read_liberty build/views/shale_blc_ss.lib
+    read_verilog parent.v
+    link_design parent
+    read_sdc build/views/shale_blc_func_ss.sdc
+    set_propagated_clock [all_clocks]
+
+Propagation leaves the virtual clocks at their latency. In a chip whose tree reaches the block's ``clk`` pin
+at a latency of its own, that latency is added to both values of ``clk_io`` (and likewise for
+``ring_clk_io``) with ``set_clock_latency -min`` and ``-max`` after the file is read, because the neighbours'
+flops are balanced to the block's pin arrival plus its insertion. In a parent with the neighbours in place,
+the paths between them and the block are timed directly, and the files serve only as the budgets that each
+neighbour must meet on its side.
+
+``make views-check`` times each port group of the block flat with its own constraints at SS and FF, and the
+same group in the empty parent with the LEF, the model and the file of that corner, and fails when the two
+differ by more than 30 ps. At r07 the parent saw the ring inputs up to 11.7 ps better than the block, and
+every other group at most 0.1 ps better and up to 21.6 ps worse. The differences and their causes are given
+in the run record *Views: hand-off views of the block*.
+
+Power
+-----
+
+The sign-off computes the power at TT from the activity of the bench's ``workload`` run, on the routed and
+extracted layout. The project's power check takes three bench runs at full load, half load and idle and
+computes the standard-cell power of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value at r07
+     - source
+   * - total at full load
+     - 61.4 mW
+     - sign-off
+   * - standard cells at full load
+     - 18.6 mW (clock 3.9, sequential 8.5, combinational 6.2)
+     - sign-off
+   * - SRAMs at full load
+     - 42.8 mW
+     - sign-off
+   * - leakage, included above
+     - 1.1 mW
+     - sign-off
+   * - standard cells at full load
+     - 18.96 mW
+     - power check
+   * - standard cells at half load
+     - 10.20 mW (53.8% of full, limit 60%)
+     - power check
+   * - standard cells idle
+     - 1.13 mW (6.0% of full, limit 15%)
+     - power check
+   * - SRAMs in each of the three runs
+     - 26.8 mW
+     - power check
+
+The power check takes its activity from a simulation of the final netlist and the sign-off from one of its own,
+so their standard-cell figures differ by 2%. The SRAMs' figure in the power check changes by less than 0.1%
+from full load to idle. Of the SRAM power in the sign-off, 26.8 mW come from the SRAMs' Liberty views (5.85 mW
+for the window memory, 3.01 mW for the row accumulator and 2.99 mW for each of the six grid SRAMs), and 16.0 mW
+are the 2 mW for each SRAM that the sign-off configuration adds (``[power] macro_mw`` in
+``signoff/shale_blc.limits.toml``). The IR figures of `Supply`_ rest on the same total. The two copies together
+draw twice these figures when both pipes run.
+
+Estimates and open items
+------------------------
+
+The SRAMs have a typical view only. Their timing is taken from it at every corner, with twice the design's
+derate, and their power from it at TT with 2 mW added for each. Every path that starts or ends at an SRAM,
+the SRAM power, the IR drop and the strap currents are therefore estimates.
+
+Not run or not checked at r07:
+
+* timing of the SRAMs at other than their typical view, and an IR analysis with switching (the drop is
+  static)
+* the DRC of the die's other 218 windows (the deck ran on 55 of 273)
+* a timing model in shift mode (the shift files for the parent rest on the functional model) and a parent
+  check at TT
+* the LEF read by a router in a parent, and a parent with a real clock tree and real neighbours
+* scan capture timing, which no constraint covers (only shift is timed)
