@@ -86,6 +86,11 @@ BENCH_SOURCES = model/shale_blc_model.v tb/shale_blc_tb.sv
 power-ratios: power-ratios-case $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).json)
 	$(CHECK_PYTHON) checks/power_ratios.py $(POWER_DIR) $(CHECK_NETLIST) "$(POWER_PARASITICS)" build/power/ratios.txt
 
+# the committed report, from the final layout of a sign-off run
+.PHONY: power-report
+power-report: power-ratios
+	cp build/power/ratios.txt runs/power_ratios.txt
+
 power-ratios-case:
 	$(call expect_failure,$(CHECK_DIR)/cases/power_ratios.log,$(CHECK_PYTHON) checks/power_ratios.py tests/cases/power_idle_high tests/cases/power_idle_high none $(CHECK_DIR)/cases/ratios.txt,idle at .* exceeds)
 

@@ -27,9 +27,9 @@ def main():
         if not os.path.exists(report) or not os.path.exists(window):
             sys.exit(f"power ratios: no result of run {run} in {results}")
         start, end = (float(value) for value in open(window).read().split())
-        figures[run] = cell_power(report) + (end - start,)
+        figures[run] = cell_power(report) + (end - start, start, end)
 
-    windows = [window for _, _, window in figures.values()]
+    windows = [figure[2] for figure in figures.values()]
     if max(windows) - min(windows) > WINDOW_TOLERANCE_NS:
         sys.exit("power ratios: the runs have windows of " + ", ".join(f"{window:.1f}" for window in windows) + " ns")
 
@@ -44,13 +44,13 @@ def main():
         f"parasitics   {parasitics}",
         "corner       typical (TT), macros excluded",
         "",
-        f"{'run':<12}{'window ns':>12}{'cells mW':>11}{'macros mW':>11}{'of full':>10}{'limit':>8}",
+        f"{'run':<12}{'from ns':>11}{'to ns':>11}{'window ns':>11}{'cells mW':>11}{'macros mW':>11}{'of full':>10}{'limit':>8}",
     ]
     failures = []
     for run, limit in RUNS:
-        power, macros, window = figures[run]
+        power, macros, window, start, end = figures[run]
         ratio = 100.0 * power / full
-        lines.append(f"{run:<12}{window:>12.1f}{power:>11.3f}{macros:>11.3f}{ratio:>9.1f}%"
+        lines.append(f"{run:<12}{start:>11.1f}{end:>11.1f}{window:>11.1f}{power:>11.3f}{macros:>11.3f}{ratio:>9.1f}%"
                      + (f"{limit:>7.0f}%" if limit is not None else ""))
         if limit is not None and ratio > limit:
             failures.append(f"{run} at {ratio:.1f}% of full load exceeds {limit:.0f}%")

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by readers who had no part in it, and each
 finding was worked through with a concrete failing case. A second review of the plan added the cases R2-1 to
-R2-5. The table gives each finding, its fix and the test or run that covers it. Bench runs are named by their
+R2-5, and a reading of the first signed-off layout (r05) the cases R3-1 to R3-6. The table gives each finding, its fix and the test or run that covers it. Bench runs are named by their
 ``+test`` argument (see :doc:`verification`).
 
 .. list-table::
@@ -111,3 +111,39 @@ R2-5. The table gives each finding, its fix and the test or run that covers it. 
        the next frame's first lines read a stale word.
      - The filter writes a partial word at the end of every grid row and writes it again when full.
      - ``min_panel``: 128 x 160 back to back, bit-exact
+   * - R3-1
+     - medium
+     - The outline was fixed at RTL freeze, but no limit held it.
+     - The locked limits carry a goal on ``die_area_um2`` of 25,700 to 25,800 um2.
+     - sign-off ``lock`` and ``goals``; r08: 25,766 um2
+   * - R3-2
+     - medium
+     - The timing repair after routing was a command of one layout tool inside the routing script, so it could
+       neither restart alone nor run on another tool.
+     - An ECO stage of its own in OpenROAD's commands, with its own database and make target (``eco``).
+     - r06, r07 and r08: setup and hold before and after in the stage's log
+   * - R3-3
+     - low
+     - The clock tree had no wire rule and the specification gave none for 1.06 GHz.
+     - Double spacing on the root nets of both trees; trunk and leaves without a rule.
+     - r06: insertion, skew, clock slew, overflow and router violations with no rule, root only and half
+   * - R3-4
+     - medium
+     - 59,839 placed cells against 48,380 synthesized, with no account of the difference. Hold cells were 8,253,
+       over half of them on scan paths.
+     - Scan chains ordered by clock gate, the kit's delay cells free for hold, the hold margin carried as
+       uncertainty, shift hold from ``ring_clk`` to ``clk`` left out as in functional mode.
+     - ``make reports`` (cell breakdown); r06 and r08: 559 hold cells
+   * - R3-5
+     - medium
+     - Setup slack at SS fell from +55.8 ps to +21.8 ps on a small placement change, with no record of the
+       paths.
+     - The five worst paths of each mode and check are reported with depth, cell, wire and clock time. The
+       margin is set by logic depth and the clock derate, not by placement, and no constraint was changed.
+     - ``make reports``; r06, r08: +43.2 ps
+   * - R3-6
+     - medium
+     - Two mutant survivors, a grid macro's chip enable stuck at 1 and the lost reset of the filter's grid write
+       enable, break rules that the specification did not state.
+     - Both rules stated in the specification (Grid store) and checked at the grid macros' pins by the bench.
+     - ``idle`` and ``clk_reset``; sign-off ``mutants``
