@@ -7,7 +7,8 @@ straps that the parent continues across its north and south edges. The chip plac
 primary pipe and one in the cover-screen pipe. The function and the register map are given in
 :doc:`specification` and :doc:`interface`.
 
-Every figure on this page comes from run r07, a whole ``make signoff`` in a clean clone of commit bf87f98.
+Every figure on this page comes from run r07, a whole ``make signoff`` in a clean clone of commit bf87f98. Run
+r08, the signed-off run of release 1.0 (commit 7b4c790), rebuilt the same layout, byte for byte.
 
 Views
 -----

@@ -67,3 +67,43 @@ the clock tree is built. Area is the standard-cell and SRAM area that the stage 
      - 0
      - 9,316 cells + 4,799 SRAM on 25,058
      - :doc:`r05_signoff`
+   * - r06
+     - 00eca48 with the changes of 601c223
+     - clock tree to the routed ECO stage, eight variants
+     - +15.0 to +25.5 (flow)
+     - 0
+     - +7.8 to +9.8 (flow)
+     - 1 to 9 tracks, resolved
+     - 0 or 1 (router)
+     - 55,929 to 62,386 cells
+     - :doc:`r06_closure`
+   * - r07
+     - bf87f98
+     - make signoff from a clean clone; failed on ``rebuilt``
+     - +43.2
+     - 0
+     - +7.4 (FF)
+     - 2 tracks, resolved
+     - 0
+     - 8,761 cells + 4,799 SRAM on 25,058
+     - :doc:`r07_clean_run`
+   * - r08
+     - 7b4c790
+     - make signoff from a clean clone, SIGNOFF PASS
+     - +43.2
+     - 0
+     - +7.4 (FF)
+     - 2 tracks, resolved
+     - 0
+     - 8,761 cells + 4,799 SRAM on 25,058
+     - :doc:`r08_release`
+   * - r09
+     - 9d0fd91
+     - make signoff from a clean clone, SIGNOFF PASS, same layout as r08
+     - +43.2
+     - 0
+     - +7.4 (FF)
+     - 2 tracks, resolved
+     - 0
+     - 8,761 cells + 4,799 SRAM on 25,058
+     - :doc:`r08_release`

@@ -1,0 +1,68 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of Shale-BLC is the hard macro ``shale_blc`` as signed off by run r09: one ``make signoff`` from a
+clean clone of commit 9d0fd91, which built synthesis, the layout, the hand-off views and the GDS from the
+committed files and gave SIGNOFF PASS, with every check of the project's own passing in the same call. Run r08
+(commit 7b4c790) built the same layout, byte for byte, and gave the same verdict. The commits after 9d0fd91
+change only documents and run records. The RTL
+is the one frozen at commit 722cb28 (:doc:`specification`, RTL freeze).
+
+What the integrator receives, from ``make views`` on the final database, is described in :doc:`integration`: the
+GDS, the LEF abstract, Liberty models at SS, TT and FF, the netlist, the parasitics and the parent constraints in
+``func`` and ``shift``. The LEF and the Liberty models are committed under ``views/``, and the sign-off compares
+them with the ones it rebuilds.
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - clock
+     - 941 ps (1.0625 GHz), ``ring_clk`` 10 ns
+   * - setup slack at SS, ``func`` and ``shift``
+     - +43.2 ps, +4,745 ps
+   * - hold slack at FF, both modes
+     - +7.4 ps
+   * - cells
+     - 48,380 synthesized, 52,775 placed logic cells
+   * - die
+     - 203.04 x 126.90 um (25,766 um2)
+   * - throughput and latency
+     - 1.0623 Gpixel/s, 18 cycles
+   * - power at TT on the workload
+     - 61.4 mW, of which 42.8 mW in the SRAMs (their Liberty figures and the 2 mW for each that the sign-off adds)
+   * - static IR drop
+     - VDD 1.44%, VSS 1.20%
+
+Changes since the first signed-off layout (r05)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Timing repair on the routed layout is an ECO stage with its own database and make target.
+* Hold cells fell from 8,253 to 559. The scan chains follow the clock gates' branches, the kit's delay cells are
+  free for hold repair, and the 6 ps hold margin is carried as uncertainty, so that no end that meets it gets a
+  cell. In shift mode, paths from ``ring_clk`` to ``clk`` are left out of hold, as in functional mode.
+* The clock root nets are routed with double spacing.
+* The testbench checks the grid macros' pins, and two former mutant survivors are caught.
+* The hand-off views are built by ``make views`` and rebuilt by every ``make signoff``.
+
+Open items and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The SRAMs have a typical timing view only. Their paths, their power and the IR drop are estimates, and the
+  SRAM paths carry a doubled derate for that reason.
+* The DRC deck of the sign-off samples 55 of the die's 273 windows. The other windows were not run.
+* The Liberty models carry no on-chip variation derates. The parent constraints keep the derates of the block,
+  and :doc:`integration` gives how the model compares with the block's own port slack.
+* Core M8 carries no straps, because an M8 strap would cut the rails under it off their stacks. The IR figures
+  assume that the parent feeds every M9 strap at both ends.
+* Two mutants survive and are argued unobservable at the ports (:doc:`verification`, Surviving mutants).
+* The bench took 35.6 s in r08 of the 40 s that the sign-off allows for all runs together.
+* The reset of run ``clk_reset`` that meets the filter's last grid write is placed by a cycle count taken from a
+  simulation (:doc:`verification`, Known weaknesses).
