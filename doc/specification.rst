@@ -116,7 +116,7 @@ by the distance class of the offset:
    :header-rows: 1
 
    * - class k
-     - offsets (|di|, |dj|)
+     - offsets (``|di|``, ``|dj|``)
    * - 0
      - (0, 0)
    * - 1

@@ -1,5 +1,5 @@
 r06: hold cells, clock wire rule and the routed ECO stage
-========================================================
+=========================================================
 
 The layout of r05 had 63,339 cells (fill aside) against 48,380 synthesized. The breakdown by origin
 (``make reports``, ``flow/cell_breakdown.py`` on the final netlist) showed hold cells as the largest addition:
