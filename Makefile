@@ -124,7 +124,7 @@ check-floorplan: build/placed.def
 .PHONY: ci
 ci:
 	signoff run signoff/shale_blc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci
-	$(MAKE) dplace eqcheck check-floorplan
+	$(MAKE) dplace equivalence check-floorplan
 	$(MAKE) CHECK_STAGE=placed scan-shift reset-x gated-share slvt-share
 	signoff run signoff/shale_blc.toml --early build/placed.def -j 8 --out build/signoff_early
 
