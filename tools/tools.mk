@@ -47,8 +47,8 @@ EQUIV_DIR = $(realpath build)/equivalence
 EQUIV_LIBS = $(foreach lib,INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz AO_LVT_SS_nldm_211120.lib.gz \
 	OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib)) \
 	$(foreach sram,fakeram7_256x32 fakeregfile_64x64 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib)
-.PHONY: eqcheck equivalence
-eqcheck equivalence: build/equivalence/pass
+.PHONY: equivalence
+equivalence: build/equivalence/pass
 
 build/stamps/equivalence.sha: build/placed.v build/synth/shale_blc.v tools/eqcheck.yaml tools/drop_port.py FORCE
 	$(call stamp,$(EQUIV_VERSION))
