@@ -8,7 +8,8 @@ Release 1.0 of Shale-BLC is the hard macro ``shale_blc`` as signed off by run r0
 clean clone of commit 9d0fd91, which built synthesis, the layout, the hand-off views and the GDS from the
 committed files and gave SIGNOFF PASS, with every check of the project's own passing in the same call. Run r08
 (commit 7b4c790) built the same layout, byte for byte, and gave the same verdict. The commits after 9d0fd91
-change only documents and run records. The RTL
+change documents and run records, and the name of the equivalence proof's make target (now ``equivalence``),
+after which CI was run again on a clean clone and passed. The RTL
 is the one frozen at commit 722cb28 (:doc:`specification`, RTL freeze).
 
 What the integrator receives, from ``make views`` on the final database, is described in :doc:`integration`: the
