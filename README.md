@@ -12,7 +12,7 @@ The block is **signed off**: one `make signoff` from a clean clone (run r09, com
 the committed files and gave SIGNOFF PASS in both modes, and the project's own checks passed in the same call.
 The run before it (r08, commit 7b4c790) built the same layout, byte for byte, and gave the same verdict.
 The RTL is frozen (see the specification, "RTL freeze"). The SRAMs have only a typical timing view, so every
-figure that rests on them (their paths, power and the IR drop) is an estimate. This is release 1.0; its notes
+figure that rests on them (their paths, power and the IR drop) is an estimate. This is release 1.0 (tag `v1.0`); its notes
 are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets
