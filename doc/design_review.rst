@@ -22,7 +22,7 @@ R2-5, and a reading of the first signed-off layout (r05) the cases R3-1 to R3-6.
        limits the rate to 0.95 to 1.00 Gpixel/s.
      - ``m_axis_tready`` drives the output load and the buffer read directly. Credits return through a
        registered copy of the transfer, and the buffer holds latency + 3 entries.
-     - ``tready_random`` (lost and repeated pixels); ``workload`` (``FIGURE gpixels_per_s``)
+     - ``sink_random`` (lost and repeated pixels); ``workload`` (``FIGURE gpixels_per_s``)
    * - DR-2
      - high
      - A 128-line panel has four grid rows, so the first window of the next frame needs a cell that is filtered
@@ -34,19 +34,19 @@ R2-5, and a reading of the first signed-off layout (r05) the cases R3-1 to R3-6.
      - The last grid rows of a frame are filtered in the next frame, after the active copy has switched to the
        next frame's kernel, range table and size.
      - The filter takes its own copy when it starts a frame and holds it until the frame's last word.
-     - ``cfg_change``: kernel, range table and size committed between back-to-back frames
+     - ``config_change``: kernel, range table and size committed between back-to-back frames
    * - DR-4
      - high
      - Clock gates enabled only by valid or write strobes give no edge during a synchronous reset, so pointers,
        credits and counters keep unknown values after power-up.
      - Every clock gate is held open while its domain is in reset.
-     - four-state reset simulation; ``reset_clk`` and ``reset_ring``
+     - four-state reset simulation; ``clk_reset`` and ``ring_reset``
    * - DR-5
      - high
      - White text on a dark page reads the range table where a narrow kernel is zero on every tap, so the
        normalization divides by zero.
      - Range weights read as at least 1, tap weights are rounded up, and D = 0 gives a gain of 1.0.
-     - ``extreme``: white on black and blue on white with a narrow range table
+     - ``text_extremes``: white on black and blue on white with a narrow range table
    * - DR-6
      - medium
      - The ring cannot stall, and a write during a pending commit either tears the loaded configuration or is
@@ -57,12 +57,12 @@ R2-5, and a reading of the first signed-off layout (r05) the cases R3-1 to R3-6.
      - high
      - A reset registered once lets ``s_axis_tready`` stay high in the cycle before the logic resets.
      - Two reset stages, the first for the port handshakes and the second for the logic.
-     - ``reset_clk``, ``reset_ring``: reset in each cycle of a transfer
+     - ``clk_reset``, ``ring_reset``: reset in each cycle of a transfer
    * - DR-8
      - low
      - Curve point 3.0 with ratio 1.5 gives 4.0, which wraps to 0 in U2.10.
      - The scaled gain saturates to 0 and 4095.
-     - ``extreme``: ratio 2047 with curve points 0 and 4095
+     - ``text_extremes``: ratio 2047 with curve points 0 and 4095
    * - DR-9
      - low
      - A core sized on the first synthesis grows when the flops are swapped to scan flops, from 51.8% to about
@@ -93,18 +93,18 @@ R2-5, and a reading of the first signed-off layout (r05) the cases R3-1 to R3-6.
      - With ``s_axis_tready`` computed from registered inputs, the first pixel of a back-to-back next frame is
        accepted a cycle before the gap starts.
      - ``s_axis_tvalid`` and ``s_axis_tlast`` feed the next state of the ``s_axis_tready`` flop.
-     - ``min_panel`` and ``cfg_change`` offer the next frame's first pixel in the cycle after the last one
+     - ``min_panel`` and ``config_change`` offer the next frame's first pixel in the cycle after the last one
    * - R2-3
      - high
      - The port flop passed the first byte after a ring reset to a parser still in reset, so the packet was
        misread.
      - Two ring input registers without reset, matching the reset stages; a node forwards in three cycles.
-     - ``reset_ring``: a packet in the first cycle after the reset ends
+     - ``ring_reset``: a packet in the first cycle after the reset ends
    * - R2-4
      - high
      - After a size change the first frame read a grid packed for the old width.
      - A grid is valid only for a frame of the size it was measured at; otherwise the frame gets gain 1.0.
-     - ``cfg_change``: the frame after a size change equals its input
+     - ``config_change``: the frame after a size change equals its input
    * - R2-5
      - high
      - At 128 x 160 the word that ends grid row 1 also holds row 2, which is filtered after the last pixel, so

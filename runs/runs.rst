@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow. Slack is at SS with 5% OCV and 28 ps of setup uncertainty. Hold is timed only once
-the clock tree is built. Area is the standard-cell and SRAM area that the stage reports.
+the clock tree is built. The standard-cell and SRAM areas are those that the stage reports, and the core and die
+areas are those of the floorplan (the core is the die less the 1.08 um supply ring on each side).
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +16,10 @@ the clock tree is built. Area is the standard-cell and SRAM area that the stage 
      - hold WNS (ps)
      - overflow
      - DRC
-     - area (um2)
+     - standard cells (um2)
+     - SRAMs (um2)
+     - core (um2)
+     - die (um2)
      - record
    * - r01
      - 4cb10be
@@ -25,7 +29,10 @@ the clock tree is built. Area is the standard-cell and SRAM area that the stage 
      - not timed
      - n/a
      - n/a
-     - 12,204
+     - 7,405
+     - 4,799
+     - not sized
+     - not sized
      - :doc:`r01_trial_synthesis`
    * - r02
      - 4cb10be
@@ -35,7 +42,10 @@ the clock tree is built. Area is the standard-cell and SRAM area that the stage 
      - not timed
      - n/a
      - n/a
-     - 53.5% of 25,058
+     - 8,607 (53.5% of the core with the SRAMs)
+     - 4,799
+     - 25,058
+     - 25,766
      - :doc:`r02_trial_placement`
    * - r03
      - 6a75bb1
@@ -45,7 +55,10 @@ the clock tree is built. Area is the standard-cell and SRAM area that the stage 
      - +9.0 (shift, FF)
      - 0
      - 2,656 (M7.W.2)
-     - 57.3% of 25,058
+     - 9,559 (57.3% of the core with the SRAMs)
+     - 4,799
+     - 25,058
+     - 25,766
      - :doc:`r03_first_signoff`
    * - r04
      - f14a33c
@@ -55,7 +68,10 @@ the clock tree is built. Area is the standard-cell and SRAM area that the stage 
      - +13.1
      - 0
      - 0
-     - 57.3% of 25,058
+     - 9,559 (57.3% of the core with the SRAMs)
+     - 4,799
+     - 25,058
+     - 25,766
      - :doc:`r04_power_grid`
    * - r05
      - f14a33c
@@ -65,7 +81,10 @@ the clock tree is built. Area is the standard-cell and SRAM area that the stage 
      - +9.6 (shift, FF)
      - 0
      - 0
-     - 9,316 cells + 4,799 SRAM on 25,058
+     - 9,316
+     - 4,799
+     - 25,058
+     - 25,766
      - :doc:`r05_signoff`
    * - r06
      - 00eca48 with the changes of 601c223
@@ -75,7 +94,10 @@ the clock tree is built. Area is the standard-cell and SRAM area that the stage 
      - +7.8 to +9.8 (flow)
      - 1 to 9 tracks, resolved
      - 0 or 1 (router)
-     - 55,929 to 62,386 cells
+     - 55,929 to 62,386 cells (count, not area)
+     - 4,799
+     - 25,058
+     - 25,766
      - :doc:`r06_closure`
    * - r07
      - bf87f98
@@ -85,7 +107,10 @@ the clock tree is built. Area is the standard-cell and SRAM area that the stage 
      - +7.4 (FF)
      - 2 tracks, resolved
      - 0
-     - 8,761 cells + 4,799 SRAM on 25,058
+     - 8,761
+     - 4,799
+     - 25,058
+     - 25,766
      - :doc:`r07_clean_run`
    * - r08
      - 7b4c790
@@ -95,7 +120,10 @@ the clock tree is built. Area is the standard-cell and SRAM area that the stage 
      - +7.4 (FF)
      - 2 tracks, resolved
      - 0
-     - 8,761 cells + 4,799 SRAM on 25,058
+     - 8,761
+     - 4,799
+     - 25,058
+     - 25,766
      - :doc:`r08_release`
    * - r09
      - 9d0fd91
@@ -105,5 +133,8 @@ the clock tree is built. Area is the standard-cell and SRAM area that the stage 
      - +7.4 (FF)
      - 2 tracks, resolved
      - 0
-     - 8,761 cells + 4,799 SRAM on 25,058
+     - 8,761
+     - 4,799
+     - 25,058
+     - 25,766
      - :doc:`r08_release`
