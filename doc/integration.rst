@@ -437,6 +437,96 @@ differ by more than 30 ps. At r07 the parent saw the ring inputs up to 11.7 ps b
 every other group at most 0.1 ps better and up to 21.6 ps worse. The differences and their causes are given
 in the run record *Views: hand-off views of the block*.
 
+Shift-mode timing
+-----------------
+
+``make views-shift`` writes a timing model in shift mode at SS and FF, ``build/views/shale_blc_shift_ss.lib``
+and ``shale_blc_shift_ff.lib`` (libraries ``shale_blc_shift_ss`` and ``shale_blc_shift_ff``, cell
+``shale_blc``). The models were built from the 1.0 database ``build/final.odb``, one corner to a session, from
+``constraints/shift.sdc`` without its ``set_driving_cell`` line and with propagated clocks, as the functional
+models are. Two builds gave byte-identical files. ``scan_en`` is held at 1, so it has no arcs.
+
+The shift models have the same pins and arcs as the functional models of the same corner, and their values
+differ by at most 0.01 ps at SS and 0.18 ps at FF. A model's arcs do not depend on the clock periods, and the
+kit's scan flops keep a setup and hold arc on D without a condition, so the data inputs keep their arcs with
+``scan_en`` at 1. The insertion of each clock is that of the functional model (see `Clocks`_), so the parent's
+shift files, which take their latency from the functional model, fit the shift model as they are.
+
+The model's scan arcs, at an ideal clock edge and input slew and the smallest load of its tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - SS (ps)
+     - FF (ps)
+   * - ``scan_in`` setup to ``clk``
+     - -84.8 to 55.6
+     - -57.3 to 1.9
+   * - ``scan_in`` hold to ``clk``
+     - 23.3 to 151.0
+     - 40.4 to 100.0
+   * - ``ring_clk`` to ``scan_out``
+     - 321.3 to 455.6
+     - 183.0 to 247.6
+
+``make views-shift-check`` compares the port slack in shift mode as ``make views-check`` does in functional
+mode: the block flat with its SPEF and ``constraints/shift.sdc``, and the empty parent with the LEF, the shift
+model and ``build/views/shale_blc_shift_<corner>.sdc``, at SS and FF, with the same limit of 30 ps. Every group
+passed. The hold slacks and their changes are those of the functional check, because both modes put the minimum
+of every port budget at 0 ps and time the same hold paths. The setup slacks of the ``clk`` ports move by the
+period and budgets of shift mode, those of the ring ports not at all, and every change between block and parent
+is again that of the functional check, from -14.3 ps (``m_axis`` outputs at SS) to +11.7 ps (ring inputs at
+SS). The scan ports:
+
+==========  ======  ============  =============  ======  ===========  ============  ======
+group       corner  setup, block  setup, parent  change  hold, block  hold, parent  change
+==========  ======  ============  =============  ======  ===========  ============  ======
+scan in     SS            5684.3         5681.2    -3.1         30.5          26.5    -4.0
+scan out    SS            5675.3         5667.4    -7.9         97.3          89.1    -8.2
+scan in     FF            5829.3         5829.1    -0.2         10.1           6.8    -3.3
+scan out    FF            5825.8         5821.7    -4.1         50.2          42.0    -8.2
+==========  ======  ============  =============  ======  ===========  ============  ======
+
+``views-shift-check-case`` runs the parent at SS with the latency lines removed from the shift file, and the
+comparison refused it on every group in setup and in hold, 18 slacks (``scan in`` setup +232.1 ps, hold
+-189.5 ps). The block side keeps ``scan_en`` at 1, as ``constraints/shift.sdc`` sets it. Its worst shift slack
+at SS is then 4,744.9 ps for setup and 25.3 ps for hold, against 4,744.6 and 25.3 ps with ``scan_en`` left free
+as the flow's shift repair times it.
+
+Parent routing trial
+--------------------
+
+``make parent-route`` routes an empty parent with both copies from the abstract, here the one built from the
+1.0 database ``build/final.odb``. The copies ``u_blc_primary`` and ``u_blc_cover`` are placed in R0 side by
+side on a die of 475.20 x 181.44 um, with channels of 21.6 to 28.6 um between them and to the die edge. Each
+of the 254 signal pins of the two copies is tied to a port on the die edge on the same side as the pin: 68 on
+the west edge and 68 on the east edge on M4, and 118 on the north edge on M5. Signals are routed on M2 to M7,
+and the supply pins are not routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - nets routed and joined to both ends
+     - 254 of 254
+   * - pins and ports without an access point
+     - 0 of 508
+   * - violations after detailed routing and in the DRC check
+     - 0 and 0
+   * - wire length
+     - 28,155 um, 984 vias, longest net 361.9 um (``cover_s_axis_tready``)
+   * - run time
+     - 0.7 s
+
+Every pin of the abstract was reached from outside the outline on its own layer. The 68 nets that pass the other
+copy run through the south channel and use 2.8 um of its width. The run fails on any violation, unrouted or open
+net, or pin without an access point, and it refused a copy of the abstract with the pin of ``s_axis_tvalid``
+moved 2 um into the block. The parent's supply, the timing of its wires, antennas and other arrangements were
+not checked. The setup, the log and the checks are given in the run record *Parent routing trial: both copies
+routed from the abstract*.
+
 Power
 -----
 
