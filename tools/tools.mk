@@ -62,3 +62,42 @@ build/equivalence/pass: build/stamps/equivalence.sha
 	sed -e "s|@LIBS@|$(subst $(space),'$(comma) ',$(strip $(EQUIV_LIBS)))|" tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -3 $(EQUIV_DIR)/run.log; exit $$status
 	touch $@
+
+# release 1.1: one proof of a netlist against the RTL of the patched copy, in $(1), with the netlist $(2)
+# and the hints of the synthesis run that made it in $(3); the exit status is left in $(1)/status
+ECO_SYNTH = build/eco1/tree/build/synth
+define eco_proof
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH) ref --top shale_blc $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+		-I $(ECO_SYNTH)/rtl -o $(1)/in/ref.v $(ECO_SYNTH)/rtl/*.v > $(1)/ref.log 2>&1 || { cat $(1)/ref.log; exit 1; }
+	python3 tools/drop_port.py $(2) $(1)/in/net.v scan_out
+	cp -r $(realpath $(3)) $(1)/in/stages
+	sed -e "s|@LIBS@|$(subst $(space),'$(comma) ',$(strip $(EQUIV_LIBS)))|" tools/eqcheck.yaml > $(1)/job.yaml
+	cd $(1) && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > status; }
+	tail -3 $(1)/run.log
+endef
+
+# the registers whose next state differs between the synthesized netlist of release 1.0 and the
+# patched RTL, from the diagnosis of a proof that must end NOT-EQUIVALENT
+build/stamps/eco1_changed.sha: build/synth/shale_blc.v $(ECO_SYNTH)/shale_blc.v tools/eqcheck.yaml tools/drop_port.py \
+		tools/eqcheck_changed.py FORCE
+	$(call stamp,$(EQUIV_VERSION))
+
+build/eco1/changed.txt: build/stamps/eco1_changed.sha
+	$(call eco_proof,$(realpath build)/eco1/changed,build/synth/shale_blc.v,build/synth/stages)
+	@test "$$(cat build/eco1/changed/status)" = 1 || { echo "eco1: the proof did not end NOT-EQUIVALENT"; exit 1; }
+	python3 tools/eqcheck_changed.py build/eco1/changed/report.json > $@.new
+	mv $@.new $@
+	cat $@
+
+# the ECO's final netlist against the patched RTL
+.PHONY: eco1-equivalence
+eco1-equivalence: build/eco1/equivalence/pass
+build/stamps/eco1_equivalence.sha: build/eco1/tree/build/final.v $(ECO_SYNTH)/shale_blc.v tools/eqcheck.yaml \
+		tools/drop_port.py FORCE
+	$(call stamp,$(EQUIV_VERSION))
+
+build/eco1/equivalence/pass: build/stamps/eco1_equivalence.sha
+	$(call eco_proof,$(realpath build)/eco1/equivalence,build/eco1/tree/build/final.v,$(ECO_SYNTH)/stages)
+	@test "$$(cat build/eco1/equivalence/status)" = 0 || { echo "eco1: the ECO netlist is not proved equal to the patched RTL"; exit 1; }
+	touch $@
