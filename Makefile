@@ -87,16 +87,36 @@ check-clock: build/final.odb
 	fi
 	@grep -E 'check_clock: [1-9] failed' build/logs/check_clock_bad.log
 
-# the whole chain to GDS and the hand-off views, the sign-off command into its default folder,
-# then the project's own checks and the reports on the final layout
+# both releases in one call: release 1.0 from the RTL to GDS and its views, release 1.1 as the ECO on
+# its final database; then the two sign-off runs side by side, the reports, and the project's own
+# checks of both, each with its power runs side by side
 OWN_CHECKS = check-floorplan check-clock reset-x scan-shift gated-share slvt-share power-ratios
 SIGNOFF_ARGS ?=
-signoff: build/final.gds views runs/layout.png
-	rm -f build/signoff.failed
-	signoff run signoff/shale_blc.toml -j 8 $(SIGNOFF_ARGS) || touch build/signoff.failed
-	$(MAKE) --no-print-directory reports
-	$(MAKE) -k --no-print-directory CHECK_STAGE=final $(OWN_CHECKS)
-	@if [ -e build/signoff.failed ]; then echo "make signoff: the sign-off run failed"; exit 1; fi
+SIGNOFF_JOBS ?= 7
+CHECK_JOBS ?= 3
+CHECK_THREADS ?= 2
+.PHONY: signoff-1.0 signoff-1.1 checks-1.0 checks-1.1
+signoff: build/final.gds views runs/layout.png eco1-views eco1-image
+	rm -f build/signoff.failed build/eco1/signoff.failed
+	$(MAKE) --no-print-directory -j 2 signoff-1.0 signoff-1.1
+	$(MAKE) --no-print-directory reports || touch build/signoff.failed
+	$(MAKE) --no-print-directory -k eco1-reports eco1-equivalence eco1-except-check eco1-bench-luma eco1-bench-case \
+		eco1-views-check || touch build/eco1/signoff.failed
+	$(MAKE) --no-print-directory -k -j 2 checks-1.0 checks-1.1
+	@if [ -e build/signoff.failed ]; then echo "make signoff: the sign-off run of release 1.0 failed"; exit 1; fi
+	@if [ -e build/eco1/signoff.failed ]; then echo "make signoff: the sign-off run of release 1.1 failed"; exit 1; fi
+
+signoff-1.0:
+	signoff run signoff/shale_blc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/signoff.failed
+
+signoff-1.1:
+	signoff run signoff/shale_blc_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/eco1/signoff.failed
+
+checks-1.0:
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) SIM_THREADS=$(CHECK_THREADS) CHECK_STAGE=final $(OWN_CHECKS)
+
+checks-1.1:
+	$(MAKE) --no-print-directory eco1-checks ECO_JOBS=$(CHECK_JOBS) CHECK_THREADS=$(CHECK_THREADS)
 
 # cell counts by origin and the five worst paths of each mode and check, for the run record
 .PHONY: reports
@@ -120,13 +140,16 @@ check-floorplan: build/placed.def
 	@grep -E '^check_floorplan: [1-9][0-9]* failed' build/bad_floorplan.log
 
 # continuous integration: the bench under sign-off with coverage and mutants, the flow through
-# placement with its own checks, the proof of the placed netlist and the early sign-off
+# placement with its own checks, the proof of the placed netlist and the early sign-off; then the
+# patched bench of release 1.1 on the patched RTL
 .PHONY: ci
 ci:
 	signoff run signoff/shale_blc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci
 	$(MAKE) dplace equivalence check-floorplan
 	$(MAKE) CHECK_STAGE=placed scan-shift reset-x gated-share slvt-share
 	signoff run signoff/shale_blc.toml --early build/placed.def -j 8 --out build/signoff_early
+	$(MAKE) eco1-design eco1-bench-luma eco1-bench-case
+	signoff run signoff/shale_blc_eco1.toml --only lock,design,bench -j 8 --out build/eco1/signoff_ci
 
 # layout picture of the placed design, reduced for the README
 .PHONY: image-placed
@@ -136,3 +159,4 @@ image-placed: build/placed.def flow/image.tcl
 
 include checks/checks.mk
 include flow/views.mk
+include eco/eco1.mk

@@ -143,6 +143,13 @@ while ``m_axis_tready`` stays high. It is low:
 * after a line that ends early, until the next line's window is loaded,
 * when the output buffer is full because ``m_axis_tready`` was low.
 
+The block weighs each input pixel by its luma, with the BT.2020 weights from
+release 1.1 on, rounded to nearest and kept to 10 bits::
+
+    Y = (67 * R + 174 * G + 15 * B + 128) >> 8
+
+Release 1.0 used other weights (see :doc:`release_notes`).
+
 Pixel output
 ------------
 

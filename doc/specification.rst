@@ -78,11 +78,13 @@ position is defined in `Frame control`_.
 Luma
 ----
 
-For every pixel::
+For every pixel, with the BT.2020 weights from release 1.1 on::
 
-    Y = (54 * R + 183 * G + 19 * B + 128) >> 8
+    Y = (67 * R + 174 * G + 15 * B + 128) >> 8
 
-The weights add to 256, so Y is at most 1023.
+The sum is rounded to nearest by the added 128. The weights add to 256, so Y is at most 1023, and a grey
+pixel (R = G = B) has Y equal to its component. Release 1.0 used other weights with the same rounding (see
+:doc:`release_notes`).
 
 Block and cell means
 --------------------

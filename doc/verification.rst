@@ -61,6 +61,29 @@ The runs ``workload``, ``half_load`` and ``idle`` print the same activity window
 The sign-off command runs the bench on the RTL and on netlists, measures line and branch coverage, and draws
 mutants of the RTL that the runs must catch (``make ci`` runs the RTL part).
 
+Release 1.1
+-----------
+
+Release 1.1 changes the luma weights (see :doc:`specification`, Luma). Its RTL, model and testbench are those of
+release 1.0 with the patches of ``eco/`` applied to a copy in ``build/eco1/tree/``. The patched model computes the
+new luma, and the patched bench adds run ``luma_weights``: a grey ramp, frames of saturated red, green and blue
+alone, and the ramp again, 128 x 160 each, with a gain curve that stays under 1.0 so that no primary clips. The
+sign-off command allows twelve runs in ``design.json``, so the run is chained after ``min_panel`` in one entry
+(``+test=min_panel +luma_weights``); ``+test=luma_weights`` runs it alone.
+
+A grey pixel has the same luma under any weights that add to 256, so the first ramp's grid is the same for both
+weight sets, and the red frame after it differs only through the upsampler's range weight. The grids of the red,
+green and blue frames then differ through the block means. ``make eco1-bench-case`` runs ``luma_weights`` on the
+1.0 RTL under the patched bench and model and requires it to fail with a pixel mismatch; it fails in frame 2,
+and in a run without the stop after five errors 19,602 of 20,480 pixels of frame 2 and every pixel of frames 3
+and 4 differed. ``make eco1-bench-luma`` runs it on the patched RTL and requires ``BENCH PASS``. The green and
+blue weights reach the range weight in no frame of the run, since the frame after a uniform primary takes no
+weight from the range table; one luma unit feeds both the grid and the upsampler, so the grid frames cover them.
+
+The ECO's equivalence is proved twice against the patched RTL. The synthesized netlist of release 1.0 must fail,
+and the points that fail name the registers whose next state changed (the ten luma registers). The ECO's final
+netlist must then pass, which also shows that no other register needed a change.
+
 Known weaknesses
 ----------------
 
