@@ -7,8 +7,23 @@ straps that the parent continues across its north and south edges. The chip plac
 primary pipe and one in the cover-screen pipe. The function and the register map are given in
 :doc:`specification` and :doc:`interface`.
 
-Every figure on this page comes from run r07, a whole ``make signoff`` in a clean clone of commit bf87f98. Run
-r08, the signed-off run of release 1.0 (commit 7b4c790), rebuilt the same layout, byte for byte.
+Every figure on this page, unless it names another run, comes from run r07, a whole ``make signoff`` in a clean
+clone of commit bf87f98. Run r08, the signed-off run of release 1.0 (commit 7b4c790), rebuilt the same layout,
+byte for byte.
+
+Release 1.1
+-----------
+
+Release 1.1 changes only the luma weights (:doc:`specification`, Luma), as an ECO on the routed database of
+release 1.0 (run record *r10: release 1.1, the BT.2020 luma weights as an ECO*). Nothing changes at the pins.
+The 1.1 abstract (``views/1.1/shale_blc.lef``) equals the 1.0 abstract byte for byte: outline, pins, layers,
+keep-outs and supply straps are the same, and so are the clock insertion and the parent constraints of the
+tables below. In the timing models of ``views/1.1/`` the minimum period of ``clk`` at SS rises from 903.8 to
+934.2 ps, still under the 941 ps period, because the new luma cone is the block's worst path. The setup and hold
+arcs of ``s_axis_tdata`` move by up to 4.7 ps at SS (3.2 ps at TT, 2.1 ps at FF); the cause of that was not
+traced. Every other arc moves by at most 0.1 ps. A parent that met timing with the 1.0 models should be timed
+again with the 1.1 models for the pixel input. Release 1.1 also adds the shift-mode models at SS and FF
+(``views/1.1/shale_blc_shift_ss.lib`` and ``_ff.lib``, see `Shift-mode timing`_).
 
 Views
 -----
@@ -580,12 +595,11 @@ The SRAMs have a typical view only. Their timing is taken from it at every corne
 derate, and their power from it at TT with 2 mW added for each. Every path that starts or ends at an SRAM,
 the SRAM power, the IR drop and the strap currents are therefore estimates.
 
-Not run or not checked at r07:
+Not run or not checked at r07, nor for release 1.1:
 
 * timing of the SRAMs at other than their typical view, and an IR analysis with switching (the drop is
   static)
 * the DRC of the die's other 218 windows (the deck ran on 55 of 273)
-* a timing model in shift mode (the shift files for the parent rest on the functional model) and a parent
-  check at TT
-* the LEF read by a router in a parent, and a parent with a real clock tree and real neighbours
+* a parent check at TT
+* a parent with a real clock tree, supply straps and real neighbours (the routing trial has signal pins only)
 * scan capture timing, which no constraint covers (only shift is timed)

@@ -1,6 +1,54 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 takes the BT.2020 luma weights, ``Y = (67 * R + 174 * G + 15 * B + 128) >> 8``, in place of those
+of release 1.0, ``Y = (54 * R + 183 * G + 19 * B + 128) >> 8``, with the same rounding and width. The grid
+statistics and the upsampler's range weight both read this luma. Nothing else in the function changes.
+
+The change was made as an ECO on the routed database of release 1.0 (run record *r10: release 1.1, the BT.2020
+luma weights as an ECO*). The RTL, model and testbench of 1.0 stay as they are, and the change to them stands
+as the patches of ``eco/``, which make applies to a copy in ``build/eco1/tree``. ``make eco1`` builds the 1.1
+database from the 1.0 database, and ``make signoff`` signs off both releases in one call, 1.1 with
+``signoff/shale_blc_eco1.toml``, which includes the same locked limits and adds a frozen table and goals of its
+own.
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack at SS, ``func`` and ``shift``
+     - +22.8 ps, +4,745.8 ps (1.0: +43.2 ps, +4,745.4 ps)
+   * - hold slack at FF, both modes
+     - +7.4 ps
+   * - ECO
+     - 159 cells added, 143 removed, none of the 1.0 cells moved or resized, 489 nets rerouted, 0 router
+       violations
+   * - cells
+     - 48,871 synthesized from the patched RTL (the sign-off's count); the layout holds 52,791 logic cells
+   * - die, pins, clock insertion, power, IR drop
+     - as in 1.0
+
+Changes for the integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* None at the pins: the abstract equals that of 1.0 byte for byte.
+* The timing models in ``views/1.1/`` differ from 1.0's in the minimum period of ``clk`` at SS (934.2 ps, was
+  903.8 ps) and in the arcs of ``s_axis_tdata`` (up to 4.7 ps); see :doc:`integration`, Release 1.1.
+* Shift-mode timing models at SS and FF are new.
+
+Open items
+~~~~~~~~~~
+
+The open items of 1.0 below stay open. The bench now takes about 38 s of the 40 s allowed, and its luma run is
+chained after ``min_panel``, because the sign-off allows twelve runs.
+
 Release 1.0
 -----------
 

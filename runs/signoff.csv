@@ -17,3 +17,21 @@ shale_blc,setup_slack_ns,0.043223
 shale_blc,synth_cells,48380
 shale_blc,timed_endpoints,43134
 shale_blc,wire_length_um,398265
+shale_blc_eco1,bench_activity_end_ns,145795
+shale_blc_eco1,bench_activity_start_ns,53291.2
+shale_blc_eco1,bench_frame_gap_cycles,21
+shale_blc_eco1,bench_gpixels_per_s,1.0623
+shale_blc_eco1,bench_latency_cycles,18
+shale_blc_eco1,cell_area_um2,8760.09
+shale_blc_eco1,core_area_um2,25057.8
+shale_blc_eco1,die_area_um2,25765.8
+shale_blc_eco1,excepted_endpoints,4543
+shale_blc_eco1,exceptions,7
+shale_blc_eco1,hold_slack_ns,0.007411
+shale_blc_eco1,max_delays_ns,0.941
+shale_blc_eco1,period_ns,0.941
+shale_blc_eco1,power_mw,61.3964
+shale_blc_eco1,setup_slack_ns,0.022838
+shale_blc_eco1,synth_cells,48871
+shale_blc_eco1,timed_endpoints,43134
+shale_blc_eco1,wire_length_um,398497

@@ -1,0 +1,161 @@
+r10: release 1.1, the BT.2020 luma weights as an ECO
+=====================================================
+
+Release 1.1 changes the luma weights from 54, 183 and 19 to the BT.2020 weights 67, 174 and 15, with the same
+rounding and width. The change was made on the routed database of release 1.0 (``build/final.odb`` of run r09's
+layout, which every ``make signoff`` rebuilds byte for byte) and not by running the flow again. The RTL, model
+and testbench change only as the patches of ``eco/``, which ``make eco1-tree`` applies to a copy of the project in
+``build/eco1/tree``.
+
+Changed registers and the cone
+------------------------------
+
+The copy was synthesized by the same script and settings. The equivalence checker then compared the
+synthesized netlist of release 1.0 with the patched RTL. It ended NOT-EQUIVALENT, and its diagnosis named ten
+points, the data inputs of ``u_luma.p2_luma[0]`` to ``[9]``. A structural comparison of the two synthesized
+netlists had found 5,575 registers with a different fan-in, because synthesis maps the whole design afresh, so
+the change is defined by the proof and not by structure.
+
+``flow/eco_cone.py`` took the fan-in of those ten data inputs from the patched netlist, down to registers,
+ports and macros, and the old fan-in from the routed netlist of release 1.0. These figures were printed before
+the layout was touched, and the goals of ``signoff/shale_blc_eco1.toml`` were set from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cone
+     - figure
+   * - new cone, from the patched synthesis
+     - 159 cells (55 FAx1, 55 inverters, 8 MAJx2, 9 OR2, 6 XOR2, 6 AO21, 6 AO32, 14 other), 214 nets
+   * - its leaves
+     - 30 nets, the ``p1_rgb`` register outputs of ``u_pix_in``
+   * - old cone in the routed netlist
+     - 169 cells, of which 143 have no reader once the ten registers are cut from it
+   * - old cells kept
+     - 26, which also feed ``u_luma.p2_rgb`` and so keep their own logic
+   * - goals
+     - cells_added <= 240, cells_removed <= 143, nets_rerouted <= 490
+
+The bounds allow half the new cone again for repair, and twice the cone's nets and leaves for nets whose wires
+change. By the time they were written the edit had been tried in the layout tool, but no sign-off figure of
+the ECO was known.
+
+The layout steps
+----------------
+
+``flow/eco1.tcl`` (make ``eco1``) reads the final database, cuts the ten data inputs, removes the 143 cells and
+the 210 nets they leave without pins, adds the new cells and nets and joins their leaves to the nets on the
+register outputs. Each new cell starts at the mean place of the placed cells that it connects to, and detailed
+placement then legalizes the new cells alone, with every other cell locked and the filler cells out of the rows.
+The cells landed in 55.7 to 71.8 um by 48.6 to 55.1 um, where the old cone stood. The wires of the 270 nets whose
+pins changed were destroyed, the global route was finished incrementally, and the detailed router ran on them,
+with 0 violations. The rows were filled again.
+
+On its extracted wires the layout tool's timer found one setup miss at SS, -21.5 ps at ``u_luma.p2_luma[9]``,
+through a chain of nine full adders from ``u_pix_in.p1_rgb[2]``. ``flow/eco1_repair.tcl`` repairs only for a
+negative slack, with every old cell under ``dont_touch``, so that only new cells change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair
+     - new cells sized
+     - buffers
+     - setup at SS, layout tool
+     - nets rerouted (sign-off)
+   * - 5 ps target, sizing and buffering allowed
+     - 7
+     - 0
+     - +6.8 ps
+     - not run
+   * - 40 ps target, the layout tool's high effort and area price (trial, not kept)
+     - 33
+     - 61
+     - +40.5 ps
+     - 551, over the goal of 490
+   * - 5 ps target, sizing only (kept)
+     - 7
+     - 0
+     - +6.8 ps
+     - 489
+
+Buffers put new nets beside the cone, so the kept repair sizes only. It rerouted 18 nets, with 0 violations, and
+``flow/eco1_finish.tcl`` wrote the final database, DEF, netlist and parasitics into the copy's build folder,
+where the copy's own GDS, views and checks then run.
+
+Results
+-------
+
+Sign-off of ``signoff/shale_blc_eco1.toml`` on the ECO database, against release 1.0 (r09):
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ps)
+     - 1.0 setup
+     - 1.1 setup
+     - 1.0 hold
+     - 1.1 hold
+   * - func SS
+     - +43.2
+     - +22.8
+     - +24.5
+     - +24.1
+   * - func TT
+     - +245.4
+     - +245.4
+     - +13.0
+     - +13.0
+   * - func FF
+     - +341.9
+     - +341.9
+     - +7.4
+     - +7.4
+   * - shift SS
+     - +4,745.4
+     - +4,745.8
+     - +24.5
+     - +24.1
+   * - shift TT
+     - +4,803.4
+     - +4,803.7
+     - +13.0
+     - +13.0
+   * - shift FF
+     - +4,835.6
+     - +4,835.8
+     - +7.4
+     - +7.4
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells added, removed, resized, moved (sign-off)
+     - 159, 143, 0, 0; the 7 sized cells are new ones
+   * - nets rerouted (sign-off)
+     - 489: 214 new, 210 removed, 65 with other pins or wires
+   * - router violations
+     - 0 in both detailed routes, 0 in the layout tool's DRC check
+   * - synthesized cells (patched netlist)
+     - 48,871
+   * - clock latency and skew (sign-off)
+     - 231.6 ps and 30.5 ps, as in 1.0
+   * - power, IR drop
+     - 61.4 mW, 1.44%, as in 1.0
+   * - equivalence
+     - the ECO netlist equals the patched RTL (proof passed)
+
+The new worst setup path at SS is the luma cone. Sign-off times it 16 ps better than the layout tool's timer.
+The other slacks moved by at most 0.4 ps, so the router's changes to the nets beside the cone cost nothing.
+
+The first sign-off run of the ECO configuration read its design description with the paths of the project's
+root, so it simulated the 1.0 RTL and model against the patched netlist, and ``gatesim`` and ``ir`` failed.
+``make eco1-design`` now writes ``build/eco1/design.json`` with the copy's paths. The second run passed every
+check but ``record`` (no row yet) and ``rebuilt``, which counted the two shift-mode models that had been built
+after its start but were not yet committed.
+
+Not run or not checked here: the bench's green and blue weights through the range weight (see
+the verification plan, Release 1.1), and a full run of the flow on the patched RTL, which the release does not
+use.
