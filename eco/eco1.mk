@@ -65,6 +65,7 @@ build/eco1/repair.odb: build/stamps/eco1_repair.sha
 	@grep '^eco1_repair:' build/logs/eco1_repair.log
 $(ECO_OUT)/final.odb $(ECO_OUT)/final.def $(ECO_OUT)/final.v $(ECO_OUT)/final.spef &: build/stamps/eco1_finish.sha
 	$(PNR) -log build/logs/eco1_finish.log flow/eco1_finish.tcl > /dev/null 2>&1 || { tail -30 build/logs/eco1_finish.log; exit 1; }
+	mkdir -p $(ECO_OUT)/logs
 	cp build/floorplan.def $(ECO_OUT)/floorplan.def
 	cp $(ECO_OUT)/final.def $(ECO_OUT)/placed.def
 
