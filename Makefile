@@ -96,7 +96,7 @@ SIGNOFF_JOBS ?= 7
 CHECK_JOBS ?= 3
 CHECK_THREADS ?= 2
 .PHONY: signoff-1.0 signoff-1.1 checks-1.0 checks-1.1
-signoff: build/final.gds views runs/layout.png eco1-views eco1-image
+signoff: build/final.gds views runs/layout.png eco1-design eco1-views eco1-image
 	rm -f build/signoff.failed build/eco1/signoff.failed
 	$(MAKE) --no-print-directory -j 2 signoff-1.0 signoff-1.1
 	$(MAKE) --no-print-directory reports || touch build/signoff.failed
