@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by readers who had no part in it, and each
 finding was worked through with a concrete failing case. A second review of the plan added the cases R2-1 to
-R2-5, and a reading of the first signed-off layout (r05) the cases R3-1 to R3-6. The table gives each finding, its fix and the test or run that covers it. Bench runs are named by their
+R2-5, a reading of the first signed-off layout (r05) the cases R3-1 to R3-6, and a reading of release 1.0 the
+cases R4-1 to R4-3. The table gives each finding, its fix and the test or run that covers it. Bench runs are named by their
 ``+test`` argument (see :doc:`verification`).
 
 .. list-table::
@@ -147,3 +148,20 @@ R2-5, and a reading of the first signed-off layout (r05) the cases R3-1 to R3-6.
        enable, break rules that the specification did not state.
      - Both rules stated in the specification (Grid store) and checked at the grid macros' pins by the bench.
      - ``idle`` and ``clk_reset``; sign-off ``mutants``
+   * - R4-1
+     - low
+     - The covered-by column of this table named five bench runs that do not exist.
+     - Every run is named as ``design.json`` gives it, and each name was checked against it once.
+     - this table
+   * - R4-2
+     - low
+     - The runs table gave area as one mixed figure, with no unit or meaning in its header.
+     - Standard-cell, SRAM, core and die areas in um2, each in a column of its own.
+     - ``runs/runs.rst``
+   * - R4-3
+     - medium
+     - The hand-off had no timing model for ``shift``, and no router had read the abstract, though an integrator
+       routes to its pins first.
+     - Shift-mode models at SS and FF, and a routing trial of an empty parent with both copies.
+     - ``make views-shift-check`` (within 30 ps at SS and FF); ``make parent-route``: 254 of 254 pins routed,
+       0 violations

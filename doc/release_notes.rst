@@ -15,6 +15,11 @@ database from the 1.0 database, and ``make signoff`` signs off both releases in 
 ``signoff/shale_blc_eco1.toml``, which includes the same locked limits and adds a frozen table and goals of its
 own.
 
+Release 1.1 is signed off by run r10: one ``make signoff`` in a clean clone of commit 4e285d8, which rebuilt
+release 1.0, built the ECO on its final database and gave SIGNOFF PASS for both configurations, with the
+project's own checks of both passing in the same call. The commits after 4e285d8 change documents and run
+records only.
+
 Main figures
 ~~~~~~~~~~~~
 

@@ -86,7 +86,18 @@ where the copy's own GDS, views and checks then run.
 Results
 -------
 
-Sign-off of ``signoff/shale_blc_eco1.toml`` on the ECO database, against release 1.0 (r09):
+Run r10 is one ``make signoff`` in a clean clone of commit 4e285d8. It rebuilt release 1.0 from the committed
+files (the same final DEF as r09, byte for byte), built the ECO on it, and ran both sign-off configurations side
+by side. ``signoff/shale_blc.toml`` gave SIGNOFF PASS (30 checks) and ``signoff/shale_blc_eco1.toml`` gave SIGNOFF
+PASS (31 checks, ``record`` among them, against the figures recorded from the development build's run, which
+built the same DEF). The project's own checks of both releases passed in the same call, as did the ECO's
+equivalence proof, the check of the frozen table's list and both luma runs. The excerpt is
+``runs/signoff_1.1.txt``. Two earlier starts of this run failed. In the first the copy had no log folder for
+its GDS merge (fixed in 03d6308). In the second the ECO configuration's sign-off found no design description,
+because make did not build it first, and the run was stopped (fixed in 4e285d8).
+
+Sign-off of ``signoff/shale_blc_eco1.toml`` on the ECO database (r10), against release 1.0 (r09, and r10's 1.0
+run, which gave the same figures):
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +157,11 @@ Sign-off of ``signoff/shale_blc_eco1.toml`` on the ECO database, against release
      - 61.4 mW, 1.44%, as in 1.0
    * - equivalence
      - the ECO netlist equals the patched RTL (proof passed)
+
+``make eco1-reports`` gives the cell breakdown of the ECO database against the patched synthesis. Its counts of
+cells removed by repair (2,107) and of other cells (616) are off, since most gates of the layout keep the names
+of the 1.0 synthesis, which the patched synthesis gave to other gates; the sign-off's frozen figures above are
+the ones that count.
 
 The new worst setup path at SS is the luma cone. Sign-off times it 16 ps better than the layout tool's timer.
 The other slacks moved by at most 0.4 ps, so the router's changes to the nets beside the cone cost nothing.

@@ -138,3 +138,29 @@ areas are those of the floorplan (the core is the die less the 1.08 um supply ri
      - 25,058
      - 25,766
      - :doc:`r08_release`
+   * - pr1
+     - fe83d8a
+     - empty parent with both copies from the 1.0 abstract, routed
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router), 254 of 254 pins reached
+     - n/a
+     - n/a
+     - n/a
+     - 475.20 x 181.44 um parent
+     - :doc:`parent_route`
+   * - r10
+     - 4e285d8
+     - release 1.1: ECO on the 1.0 database; make signoff of both releases from a clean clone, SIGNOFF PASS for both
+     - +22.8
+     - 0
+     - +7.4 (FF)
+     - 0 (incremental)
+     - 0
+     - 8,760
+     - 4,799
+     - 25,058
+     - 25,766
+     - :doc:`r10_eco_luma`
