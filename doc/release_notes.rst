@@ -1,6 +1,25 @@
 Release notes
 =============
 
+Releases of Shale-BLC are identified by commit. Each is named by the commit at which its signed-off run was made
+and by the commit that records that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - signed-off run
+     - run made at commit
+     - recorded by commit
+   * - 1.1
+     - r10
+     - 4e285d8
+     - 082abe5
+   * - 1.0
+     - r09
+     - 9d0fd91
+     - 7131461
+
 Release 1.1
 -----------
 
@@ -17,8 +36,8 @@ own.
 
 Release 1.1 is signed off by run r10: one ``make signoff`` in a clean clone of commit 4e285d8, which rebuilt
 release 1.0, built the ECO on its final database and gave SIGNOFF PASS for both configurations, with the
-project's own checks of both passing in the same call. The commits after 4e285d8 change documents and run
-records only.
+project's own checks of both passing in the same call. The release is recorded by commit 082abe5, which changes
+documents and run records only.
 
 Main figures
 ~~~~~~~~~~~~
@@ -60,10 +79,10 @@ Release 1.0
 Release 1.0 of Shale-BLC is the hard macro ``shale_blc`` as signed off by run r09: one ``make signoff`` from a
 clean clone of commit 9d0fd91, which built synthesis, the layout, the hand-off views and the GDS from the
 committed files and gave SIGNOFF PASS, with every check of the project's own passing in the same call. Run r08
-(commit 7b4c790) built the same layout, byte for byte, and gave the same verdict. The commits after 9d0fd91
-change documents and run records, and the name of the equivalence proof's make target (now ``equivalence``),
-after which CI was run again on a clean clone and passed. The RTL
-is the one frozen at commit 722cb28 (:doc:`specification`, RTL freeze).
+(commit 7b4c790) built the same layout, byte for byte, and gave the same verdict. The commits after 9d0fd91, up
+to commit 7131461 that records the release, change documents and run records, and the name of the equivalence
+proof's make target (now ``equivalence``), after which CI was run again on a clean clone and passed. The RTL is
+the one frozen at commit 722cb28 (:doc:`specification`, RTL freeze).
 
 What the integrator receives, from ``make views`` on the final database, is described in :doc:`integration`: the
 GDS, the LEF abstract, Liberty models at SS, TT and FF, the netlist, the parasitics and the parent constraints in

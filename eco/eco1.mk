@@ -13,8 +13,8 @@ ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) -o build/final.odb -o bui
 ECO_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(foreach sram,fakeram7_256x32 fakeregfile_64x64 fakeram_256x64,$(PLATFORM)/lef/$(sram).lef)
 
-.PHONY: eco1-tree eco1-design eco1-synth eco1 eco1-gds eco1-views eco1-views-check eco1-image eco1-reports eco1-checks eco1-except \
-	eco1-except-check
+.PHONY: eco1-tree eco1-design eco1-synth eco1 eco1-gds eco1-views eco1-views-check eco1-image eco1-reports eco1-cells-check \
+	eco1-checks eco1-except eco1-except-check
 eco1-tree: build/eco1/tree.done
 eco1-design: build/eco1/design.json
 
@@ -49,9 +49,10 @@ build/eco1/cone.tcl build/eco1/cone.json &: build/stamps/eco1_cone.sha
 
 # the cone on the routed database, a repair for any negative slack, and the final views
 build/stamps/eco1_layout.sha: build/final.odb build/final.spef build/eco1/cone.tcl $(FLOW_SETUP) constraints/shift.sdc \
-		flow/eco1.tcl FORCE
+		flow/eco_common.tcl flow/eco1.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
-build/stamps/eco1_repair.sha: build/eco1/cone.odb $(FLOW_SETUP) constraints/shift.sdc flow/eco1_repair.tcl FORCE
+build/stamps/eco1_repair.sha: build/eco1/cone.odb $(FLOW_SETUP) constraints/shift.sdc flow/eco_common.tcl \
+		flow/eco1_repair.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
 build/stamps/eco1_finish.sha: build/eco1/repair.odb $(FLOW_SETUP) flow/eco1_finish.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
@@ -89,9 +90,20 @@ eco1-image: runs/layout_1.1.png
 runs/layout_1.1.png: $(ECO_OUT)/final.gds flow/layout_image.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/layout_image.py --layers $(PLATFORM)/KLayout/asap7.lyp $< $@
 
-# cell counts and worst paths of the ECO database
-eco1-reports: $(ECO_OUT)/final.gds
-	$(ECO_MAKE) reports
+# cells of 1.0 and 1.1 matched by instance name, and the worst paths of the ECO database; the copy's
+# own cell breakdown is not run, because the patched synthesis names its gates afresh
+eco1-reports: eco1-cells-check build/eco1/reports/cells.txt $(ECO_OUT)/final.odb
+	$(ECO_MAKE) build/reports/paths.txt
+
+build/eco1/reports/cells.txt: build/final.v $(ECO_OUT)/final.v flow/eco_cells.py
+	@mkdir -p build/eco1/reports
+	python3 flow/eco_cells.py build/final.v $(ECO_OUT)/final.v > $@.new
+	mv $@.new $@
+	cat $@
+
+# and once on a netlist with a line that is no gate, which must fail
+eco1-cells-check:
+	$(call expect_failure,build/eco1/cases/eco_cells_bad.log,python3 flow/eco_cells.py tests/cases/eco_cells_bad.v build/final.v,eco_cells_bad.v:[0-9]+: cannot parse)
 
 # the project's own checks on the ECO database, the power runs side by side
 ECO_JOBS ?= 3

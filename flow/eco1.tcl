@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/eco_common.tcl
 load_design final
 set ::clock_tree_built 1
 load_constraints
@@ -15,27 +16,6 @@ proc report_modes {label} {
     use_shift_constraints
     report_slack "shift $label"
     use_functional_constraints
-}
-
-# cells, pins and places of each signal net, to find the nets that the change touches
-proc net_shapes {block} {
-    set shapes {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
-                [$inst getLocation] [$inst getOrient]]
-        }
-        foreach bterm [$net getBTerms] {
-            lappend pins [list [$bterm getName]]
-        }
-        dict set shapes [$net getName] [lsort $pins]
-    }
-    return $shapes
 }
 
 proc find_iterm {inst_name pin_name} {
@@ -175,45 +155,13 @@ foreach inst $new_cells {
     }
 }
 
-# legal places for the new cells only, every other cell locked where it stands
-set locked {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# legal places for the new cells only
+place_only $added_cells
 
 # wires of every net whose pins were added, removed or moved are routed again
-set after [net_shapes $block]
-set rerouted {}
-dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-        continue
-    }
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    lappend rerouted $name
-}
+set rerouted [unroute_changed $block $before]
 puts "eco1: [llength $rerouted] nets routed again"
-global_route -end_incremental
-detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
-    -output_drc build/eco1/cone_drc.rpt \
-    -verbose 1
-
-# fill every gap in the rows
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement -verbose
+route_changed build/eco1/cone_drc.rpt
 
 # timing on the extracted wires after the change
 extract_for_timing build/eco1/cone.spef

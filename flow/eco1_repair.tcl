@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/eco_common.tcl
 load_design eco1/cone
 set ::clock_tree_built 1
 load_constraints
@@ -25,23 +26,6 @@ proc report_modes {label} {
             $mode $label $ss_setup $ff_setup $ss_hold $ff_hold]
     }
     return [concat $func $shift]
-}
-
-proc net_shapes {block} {
-    set shapes {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
-                [$inst getLocation] [$inst getOrient]]
-        }
-        dict set shapes [$net getName] [lsort $pins]
-    }
-    return $shapes
 }
 
 # timing of the changed layout on its extracted wires; a repair runs only for a negative slack
@@ -75,48 +59,23 @@ if {$worst < 0} {
     repair_hold
     use_functional_constraints
 
-    # legal places for the new and resized cells, every other cell locked where it stands
-    set locked {}
+    # legal places for the new and resized cells
+    set movable {}
     foreach inst [$block getInsts] {
-        if {[string match eco1_* [$inst getName]] || ![dict exists $names_before [$inst getName]]} {
-            if {![dict exists $names_before [$inst getName]]} {
-                lappend added [$inst getName]
-            }
-            continue
-        }
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+        set name [$inst getName]
+        if {![dict exists $names_before $name]} {
+            lappend added $name
+            lappend movable $name
+        } elseif {[string match eco1_* $name]} {
+            lappend movable $name
         }
     }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
+    place_only $movable
     unset_dont_touch [get_cells $old_cells]
 
-    set after [net_shapes $block]
-    dict for {name pins} $after {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-            continue
-        }
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        lappend rerouted $name
-    }
+    set rerouted [unroute_changed $block $before]
     puts "eco1_repair: [llength $added] cells added, [llength $rerouted] nets routed again"
-    global_route -end_incremental
-    detailed_route \
-        -bottom_routing_layer M2 \
-        -top_routing_layer M7 \
-        -output_drc build/eco1/repair_drc.rpt \
-        -verbose 1
-    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-    global_connect
-    check_placement -verbose
+    route_changed build/eco1/repair_drc.rpt
 
     extract_for_timing build/eco1/repair_after.spef
     report_modes "after"

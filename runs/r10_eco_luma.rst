@@ -33,12 +33,33 @@ the layout was touched, and the goals of ``signoff/shale_blc_eco1.toml`` were se
      - 169 cells, of which 143 have no reader once the ten registers are cut from it
    * - old cells kept
      - 26, which also feed ``u_luma.p2_rgb`` and so keep their own logic
-   * - goals
-     - cells_added <= 240, cells_removed <= 143, nets_rerouted <= 490
 
-The bounds allow half the new cone again for repair, and twice the cone's nets and leaves for nets whose wires
-change. By the time they were written the edit had been tried in the layout tool, but no sign-off figure of
-the ECO was known.
+The goals bound the cells and nets that the ECO may change. Each bound is derived from the cone's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal
+     - bound
+     - derivation
+     - sign-off (r10)
+   * - cells_removed
+     - 143
+     - the 143 old cells with no other reader, exactly
+     - 143
+   * - cells_added
+     - 240
+     - the 159 new cells and half as many again for repair, 159 x 1.5 = 238.5, rounded up to 240
+     - 159
+   * - nets_rerouted
+     - 490
+     - twice the 214 nets and 30 leaf nets of the cone, 2 x (214 + 30) = 488, rounded up to 490
+     - 489
+
+When the bounds were set, the cone's figures were known (159 cells, 214 nets, 30 leaves and 143 old cells that
+can be removed), and so were the layout tool's trials of the edit and of the repair. No sign-off figure of the
+ECO was known. The sign-off counted 489 rerouted nets, one more than the 488 of the derivation, so this goal
+passed only because its bound was rounded up to 490.
 
 The layout steps
 ----------------
@@ -79,9 +100,16 @@ negative slack, with every old cell under ``dont_touch``, so that only new cells
      - +6.8 ps
      - 489
 
-Buffers put new nets beside the cone, so the kept repair sizes only. It rerouted 18 nets, with 0 violations, and
-``flow/eco1_finish.tcl`` wrote the final database, DEF, netlist and parasitics into the copy's build folder,
-where the copy's own GDS, views and checks then run.
+The bound on rerouted nets decided the repair. The buffering trial (61 buffers, 33 new cells sized) read +40.5 ps
+at SS in the layout tool, but sign-off counted 551 rerouted nets for it, over the bound of 490, because every
+buffer puts new nets beside the cone. The sizing-only repair was kept instead (7 new cells sized, +6.8 ps in the
+layout tool), and sign-off measured it at +22.8 ps. The release therefore gave up 17.7 ps of setup margin at SS
+(40.5 - 22.8 ps) for fewer rerouted nets. Note that these two figures come from two timers, the trial's from the
+layout tool and the kept repair's from sign-off. In the layout tool's own figures the difference was 33.7 ps
+(40.5 - 6.8 ps).
+
+The kept repair rerouted 18 nets, with 0 violations, and ``flow/eco1_finish.tcl`` wrote the final database, DEF,
+netlist and parasitics into the copy's build folder, where the copy's own GDS, views and checks then run.
 
 Results
 -------
@@ -158,10 +186,12 @@ run, which gave the same figures):
    * - equivalence
      - the ECO netlist equals the patched RTL (proof passed)
 
-``make eco1-reports`` gives the cell breakdown of the ECO database against the patched synthesis. Its counts of
-cells removed by repair (2,107) and of other cells (616) are off, since most gates of the layout keep the names
-of the 1.0 synthesis, which the patched synthesis gave to other gates; the sign-off's frozen figures above are
-the ones that count.
+In r10, ``make eco1-reports`` gave the cell breakdown of the ECO database against the patched synthesis. Its
+counts of cells removed by repair (2,107) and of other cells (616) were off, since most gates of the layout keep
+the names of the 1.0 synthesis, which the patched synthesis gave to other gates. ``make eco1-reports`` now
+matches the cells of the final netlists of 1.0 and 1.1 by instance name instead (``flow/eco_cells.py``). On the
+final netlists of r10 it counts 56,140 cells kept with the same master, 0 resized, 143 removed and 159 added,
+the sign-off's figures.
 
 The new worst setup path at SS is the luma cone. Sign-off times it 16 ps better than the layout tool's timer.
 The other slacks moved by at most 0.4 ps, so the router's changes to the nets beside the cone cost nothing.

@@ -40,9 +40,9 @@ except = [
     "remap4669", "remap5099", "remap5100", "remap5101", "remap5102",
 ]
 
-# bounds from the cone before the ECO was run: 143 old cells without another reader, a new cone
-# of 159 cells and 214 nets on 30 leaf nets; up to half as many again for repair, and twice the
-# cone's nets and leaves for wires that the router moves
+# bounds from the cone before any sign-off of the ECO: the 143 old cells without another reader;
+# the new cone's 159 cells and half as many again for repair, 238.5, rounded up to 240; twice the
+# cone's 214 nets and 30 leaf nets, 488, rounded up to 490 (runs/r10_eco_luma.rst)
 [[goal]]
 figure = "cells_removed"
 max = 143

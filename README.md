@@ -8,7 +8,7 @@ cycle. Configuration arrives over a byte-wide register ring at 100 MHz. The desi
 
 ![routed layout of release 1.1](runs/layout_1.1.png)
 
-This is release 1.1 (tag `v1.1`). It takes the BT.2020 luma weights, Y = (67R + 174G + 15B + 128) / 256, and was
+This is release 1.1. It takes the BT.2020 luma weights, Y = (67R + 174G + 15B + 128) / 256, and was
 made as an ECO on the routed database of release 1.0, not by running the flow again. Both releases are
 **signed off**: one `make signoff` from a clean clone (run r10, commit 4e285d8) rebuilt release 1.0 from the
 committed files, built the 1.1 database from its final database, and gave SIGNOFF PASS for both configurations,
@@ -19,9 +19,17 @@ typical timing view, so every figure that rests on them (their paths, power and 
 Release notes are in [doc/release_notes.rst](doc/release_notes.rst), and the ECO's record in
 [runs/r10_eco_luma.rst](runs/r10_eco_luma.rst).
 
-Release 1.0 (tag `v1.0`, run r09, commit 9d0fd91) is the same block with the weights 54, 183 and 19. Its RTL,
+Release 1.0 (run r09, commit 9d0fd91) is the same block with the weights 54, 183 and 19. Its RTL,
 scripts and configuration are unchanged, and `make signoff` still rebuilds and signs it off; its figures differ
 from those below in setup slack at SS (+43.2 ps) and in the synthesized cells (48,380).
+
+Releases are identified by commit. A release is named by the commit at which its signed-off run was made and by
+the commit that records that run:
+
+| release | signed-off run | run made at commit | recorded by commit |
+|---|---|---|---|
+| 1.1 | r10 | 4e285d8 | 082abe5 |
+| 1.0 | r09 | 9d0fd91 | 7131461 |
 
 ## Targets
 
