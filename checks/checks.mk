@@ -16,11 +16,11 @@ KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t
 
 # the kit's cell models carry RVT names, so each flavour in use gets a renamed copy
 $(CHECK_DIR)/stamps/cells.sha: $(KIT_MODELS) FORCE
-	$(call stamp,$(VT_LIST))
+	$(call stamp,$(VT_LIST) $(SWAP_VT))
 
 $(CHECK_DIR)/cells.f: $(CHECK_DIR)/stamps/cells.sha
 	rm -rf $(CHECK_DIR)/cells && mkdir -p $(CHECK_DIR)/cells
-	for suffix in $(patsubst %VT,%,$(VT_LIST)); do \
+	for suffix in $(patsubst %VT,%,$(VT_LIST) $(SWAP_VT)); do \
 		for model in $(KIT_MODELS); do \
 			sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$suffix/g" $$model > $(CHECK_DIR)/cells/$${suffix}_$$(basename $$model); \
 		done; \
@@ -78,6 +78,8 @@ slvt-share-case:
 
 # power ratios of the three runs, each window measured on the RTL and then dumped from the netlist
 POWER_RUNS = workload half_load idle
+# plusargs of every bench run, such as another clock period
+BENCH_ARGS ?=
 POWER_DIR = $(CHECK_DIR)/power/$(CHECK_STAGE)
 POWER_PARASITICS = $(if $(CHECK_SPEF),extracted ($(CHECK_SPEF)),estimated from placement)
 BENCH_SOURCES = model/shale_blc_model.v tb/shale_blc_tb.sv
@@ -95,7 +97,7 @@ power-ratios-case:
 	$(call expect_failure,$(CHECK_DIR)/cases/power_ratios.log,$(CHECK_PYTHON) checks/power_ratios.py tests/cases/power_idle_high tests/cases/power_idle_high none $(CHECK_DIR)/cases/ratios.txt,idle at .* exceeds)
 
 $(POWER_DIR)/%.window: $(RTL_SOURCES) $(RTL_INCLUDES) $(RTL_MODELS) $(BENCH_SOURCES)
-	$(call simulate,$(POWER_DIR)/$*.rtl.log,$(RTL_SIM) $(BENCH_SOURCES) $(SIM_TOP) shale_blc_tb +test=$*,BENCH)
+	$(call simulate,$(POWER_DIR)/$*.rtl.log,$(RTL_SIM) $(BENCH_SOURCES) $(SIM_TOP) shale_blc_tb +test=$* $(BENCH_ARGS),BENCH)
 	awk '/^FIGURE activity_start_ns/ { start = $$3 } /^FIGURE activity_end_ns/ { end = $$3 } \
 		END { if (start == "" || end == "") exit 1; print start, end }' $(POWER_DIR)/$*.rtl.log > $@
 
@@ -104,7 +106,7 @@ $(POWER_DIR)/%.json: $(POWER_DIR)/%.window $(CHECK_NETLIST) $(CHECK_DATABASE) $(
 		$(CHECK_DIR)/cells.f checks/power_harness.sv checks/vcd_pins.py checks/netlist.py checks/power.tcl constraints/func.sdc
 	read start end < $<; \
 	$(GATE_SIM) $(SIM_INCLUDE)rtl $(CHECK_NETLIST) $(BENCH_SOURCES) checks/power_harness.sv $(SIM_TOP) power_harness \
-		+test=$* +activity_start_ns=$$start +activity_end_ns=$$end +dump=$(POWER_DIR)/$*.vcd > $(POWER_DIR)/$*.netlist.log 2>&1 \
+		+test=$* $(BENCH_ARGS) +activity_start_ns=$$start +activity_end_ns=$$end +dump=$(POWER_DIR)/$*.vcd > $(POWER_DIR)/$*.netlist.log 2>&1 \
 		|| { grep -v warning $(POWER_DIR)/$*.netlist.log | tail -20; exit 1; }
 	grep -q '^BENCH PASS' $(POWER_DIR)/$*.netlist.log || { echo "$*: the netlist run failed"; exit 1; }
 	grep '^FIGURE activity' $(POWER_DIR)/$*.rtl.log > $(POWER_DIR)/$*.figures

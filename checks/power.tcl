@@ -3,7 +3,11 @@ set lib_dir $platform/lib/NLDM
 
 # typical corner
 define_corners tt
-foreach vt $::env(VT_LIST) {
+set vt_list $::env(VT_LIST)
+if {[info exists ::env(SWAP_VT)]} {
+    lappend vt_list {*}$::env(SWAP_VT)
+}
+foreach vt $vt_list {
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz

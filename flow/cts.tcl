@@ -156,7 +156,10 @@ report_worst_slack -min -digits 1
 
 # functional repair at SS and FF together
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin [setup_margin 10]
+if {[llength $swap_vt_list]} {
+    swap_vt cts 10
+}
 repair_hold
 detailed_placement
 

@@ -16,7 +16,10 @@ buffer_ports -inputs -outputs
 # repair at placement, clocks still ideal
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin [setup_margin 10]
+if {[llength $swap_vt_list]} {
+    swap_vt placement 10
+}
 detailed_placement
 check_placement -verbose
 global_connect

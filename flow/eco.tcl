@@ -39,8 +39,56 @@ set cells_before [llength [$block getInsts]]
 
 # repair on the extracted wires, functional and then shift hold
 global_route -start_incremental
+
+# a common trunk between the clk pin and the root of the tree, where a tree target is set: every
+# register shares it, so it moves the mean arrival without adding to the unshared clock paths. It is
+# measured on the extracted wires, and its buffers stand at the root buffer, so the new wires are short.
+if {[info exists ::env(CLOCK_TRUNK_TARGET_PS)] && $::env(CLOCK_TRUNK_TARGET_PS) ne ""} {
+    set trunk_target $::env(CLOCK_TRUNK_TARGET_PS)
+    set clock_net [[$block findBTerm clk] getNet]
+    set root [[lindex [$clock_net getITerms] 0] getInst]
+    lassign [$root getLocation] root_x root_y
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+    # a buffer is added while the mean stays short of the target, each of the size that brings the
+    # mean nearest to it, and none once the nearest of them would leave the mean further off
+    set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+    for {set stage 0} {$stage < 8} {incr stage} {
+        set mean [mean_clock_arrival clk ss]
+        puts [format "eco: clk mean %.1f ps with %d trunk buffers" $mean $stage]
+        if {$mean >= $trunk_target} {
+            break
+        }
+        set buffer [get_full_name [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$clock_net getName] \
+            -location $location -buffer_name clk_trunk_$stage -net_name clk_trunk_$stage]]
+        if {[llength [get_cells -quiet $buffer]] != 1} {
+            error "eco: the trunk buffer $buffer is not in the design"
+        }
+        set best {}
+        foreach size $sizes {
+            replace_cell $buffer ${size}_ASAP7_75t_L
+            set error [expr {abs([mean_clock_arrival clk ss] - $trunk_target)}]
+            if {$best eq "" || $error < [lindex $best 0]} {
+                set best [list $error $size]
+            }
+        }
+        if {[lindex $best 0] >= abs($trunk_target - $mean)} {
+            remove_buffers [list $buffer]
+            break
+        }
+        replace_cell $buffer [lindex $best 1]_ASAP7_75t_L
+    }
+    if {$stage} {
+        set_dont_touch [get_cells clk_trunk_*]
+    }
+    puts [format "eco: clk mean %.1f ps after %d trunk buffers, against %.1f ps" [mean_clock_arrival clk ss] $stage $trunk_target]
+}
+
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin [setup_margin 5]
+if {[llength $swap_vt_list]} {
+    swap_vt routed 5
+}
 repair_hold
 use_shift_constraints
 repair_hold
@@ -71,7 +119,7 @@ detailed_route \
     -verbose 1
 
 # fill every gap in the rows
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $filler_masters
 global_connect
 check_placement -verbose
 

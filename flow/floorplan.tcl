@@ -35,6 +35,21 @@ set width [expr {$aspect * ($height + 2 * $margin) - 2 * $margin}]
 set width [expr {round($width / $site_width) * $site_width}]
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
+
+# or the die and signal pins of an earlier release, where the parent takes either
+set fixed_floorplan ""
+if {[info exists ::env(FLOORPLAN_FROM)]} {
+    set fixed_floorplan $::env(FLOORPLAN_FROM)
+}
+if {$fixed_floorplan ne ""} {
+    source $fixed_floorplan
+    lassign $fixed_die die_x die_y die_width die_height
+    if {$die_x != 0 || $die_y != 0} {
+        error "floorplan: the die of $fixed_floorplan does not start at the origin"
+    }
+    set width [expr {$die_width - 2 * $margin}]
+    set height [expr {$die_height - 2 * $margin}]
+}
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
     $cell_area $sram_area $width $height $die_width $die_height \
     [expr {100.0 * ($cell_area + $sram_area) / ($width * $height)}]]
@@ -101,9 +116,22 @@ tapcell -distance 25 \
     -halo_width_y $halo
 
 # pixels in on the west, out on the east, clocks, resets, ring and scan on the north
-set_io_pin_constraint -pin_names [get_ports {s_axis_*}] -region left:*
-set_io_pin_constraint -pin_names [get_ports {m_axis_*}] -region right:*
-set_io_pin_constraint -pin_names [get_ports {clk rst_n ring_* scan_*}] -region top:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+if {$fixed_floorplan eq ""} {
+    set_io_pin_constraint -pin_names [get_ports {s_axis_*}] -region left:*
+    set_io_pin_constraint -pin_names [get_ports {m_axis_*}] -region right:*
+    set_io_pin_constraint -pin_names [get_ports {clk rst_n ring_* scan_*}] -region top:*
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+} else {
+    foreach pin $fixed_pins {
+        lassign $pin name layer x0 y0 x1 y1
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    }
+    set fixed_names [lsort [lmap pin $fixed_pins {lindex $pin 0}]]
+    set port_names [lsort [lmap port [get_ports *] {get_full_name $port}]]
+    if {$fixed_names ne $port_names} {
+        error "floorplan: the pins of $fixed_floorplan are not the design's ports"
+    }
+}
 
 save_stage floorplan

@@ -7,12 +7,24 @@ set vt_list LVT
 if {[info exists ::env(VT_LIST)]} {
     set vt_list $::env(VT_LIST)
 }
+# flavours that only the low-Vt swap may use
+set swap_vt_list {}
+if {[info exists ::env(SWAP_VT)]} {
+    set swap_vt_list $::env(SWAP_VT)
+}
 set sram_masters {fakeram7_256x32 fakeregfile_64x64 fakeram_256x64}
+
+# fill cells of every flavour in the rows, since a low-Vt cell takes fill of its own flavour
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+foreach vt $swap_vt_list {
+    set suffix [string range $vt 0 end-2]
+    lappend filler_masters FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+}
 
 # SS at 0.63 V and 100 C for setup, FF at 0.77 V and 25 C for hold
 define_corners ss ff
 foreach {corner tag} {ss SS ff FF} {
-    foreach vt $vt_list {
+    foreach vt [concat $vt_list $swap_vt_list] {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
@@ -25,6 +37,10 @@ foreach {corner tag} {ss SS ff FF} {
     }
 }
 
+if {[llength $swap_vt_list]} {
+    source flow/vt_swap.tcl
+}
+
 # options of the place-and-route tool in use, from the hook of the make include
 set cts_options {}
 set hold_repair_options {}
@@ -33,10 +49,10 @@ if {[info exists ::env(PNR_HOOKS)]} {
 }
 
 proc load_design {stage} {
-    global top platform lef_dir vt_list sram_masters
+    global top platform lef_dir vt_list swap_vt_list sram_masters
     if {$stage eq "netlist"} {
         read_lef $lef_dir/asap7_tech_1x_201209.lef
-        foreach vt $vt_list {
+        foreach vt [concat $vt_list $swap_vt_list] {
             read_lef $lef_dir/asap7sc7p5t_28_[string range $vt 0 end-2]_1x_220121a.lef
         }
         foreach sram $sram_masters {
@@ -58,6 +74,17 @@ proc load_design {stage} {
 
     # the delay cells serve hold repair, which would otherwise chain plain buffers
     unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    foreach vt $swap_vt_list {
+        set_dont_use *_ASAP7_75t_[string range $vt 0 end-2]
+    }
+}
+
+# setup margin of a repair: the stage's own, or SETUP_MARGIN_PS where it is set
+proc setup_margin {default} {
+    if {[info exists ::env(SETUP_MARGIN_PS)] && $::env(SETUP_MARGIN_PS) ne ""} {
+        return $::env(SETUP_MARGIN_PS)
+    }
+    return $default
 }
 
 # constraints are read again once the clock tree is built (set ::clock_tree_built 1 first)

@@ -9,6 +9,9 @@ set vt_list LVT
 if {[info exists ::env(VT_LIST)]} {
     set vt_list $::env(VT_LIST)
 }
+if {[info exists ::env(SWAP_VT)]} {
+    lappend vt_list {*}$::env(SWAP_VT)
+}
 
 # one corner in the session, so early and late times come from the same libraries
 define_corners $corner
