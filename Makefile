@@ -1,10 +1,21 @@
 FLOW_HOME ?= /opt/orfs/flow
 VT_LIST ?= LVT
-export FLOW_HOME VT_LIST
+# flavours that only the low-Vt swap of the layout uses, and its budget of cells by unit
+SWAP_VT ?=
+SWAP_VT_BUDGET ?=
+SWAP_VT_MARGIN_PS ?=
+# setup margin of every repair in place of each stage's own, if set
+SETUP_MARGIN_PS ?=
+# die and signal pins of an earlier release to keep, as Tcl from flow/def_pins.py, if set
+FLOORPLAN_FROM ?=
+# mean clk arrival at SS, on the routed wires, that a common trunk at the root of the tree brings the
+# tree to, if set
+CLOCK_TRUNK_TARGET_PS ?=
+export FLOW_HOME VT_LIST SWAP_VT SWAP_VT_BUDGET SWAP_VT_MARGIN_PS SETUP_MARGIN_PS CLOCK_TRUNK_TARGET_PS FLOORPLAN_FROM
 
 RTL_SOURCES := $(sort $(wildcard rtl/*.v))
 RTL_INCLUDES := $(sort $(wildcard rtl/*.vh))
-FLOW_SETUP = flow/setup.tcl constraints/func.sdc $(PNR_HOOKS)
+FLOW_SETUP = flow/setup.tcl flow/vt_swap.tcl constraints/func.sdc $(PNR_HOOKS) $(SWAP_VT_BUDGET)
 
 .PHONY: all synth floorplan place stitch dplace cts route eco final check-floorplan check-clock image signoff early FORCE
 all: dplace check-floorplan
@@ -34,8 +45,8 @@ endef
 
 build/stamps/synth.sha: $(RTL_SOURCES) $(RTL_INCLUDES) tools/synth.tcl constraints/func.sdc FORCE
 	$(call stamp,$(SYNTH_VERSION) $(VT_LIST))
-build/stamps/floorplan.sha: build/synth/shale_blc.v $(FLOW_SETUP) flow/floorplan.tcl FORCE
-	$(call stamp,$(PNR_VERSION) $(VT_LIST))
+build/stamps/floorplan.sha: build/synth/shale_blc.v $(FLOW_SETUP) flow/floorplan.tcl $(FLOORPLAN_FROM) FORCE
+	$(call stamp,$(PNR_VERSION) $(VT_LIST) $(SWAP_VT) $(SWAP_VT_MARGIN_PS) $(SETUP_MARGIN_PS))
 build/stamps/pdn.sha: build/floorplan.odb $(FLOW_SETUP) flow/pdn.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
 build/stamps/scan.sha: build/pdn.odb $(FLOW_SETUP) flow/scan_swap.tcl FORCE
@@ -51,7 +62,7 @@ build/stamps/cts.sha: build/placed.odb $(FLOW_SETUP) constraints/shift.sdc flow/
 build/stamps/route.sha: build/cts.odb $(FLOW_SETUP) flow/route.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
 build/stamps/eco.sha: build/route.odb $(FLOW_SETUP) constraints/shift.sdc flow/eco.tcl FORCE
-	$(call stamp,$(PNR_VERSION))
+	$(call stamp,$(PNR_VERSION) $(CLOCK_TRUNK_TARGET_PS))
 build/stamps/final.sha: build/eco.odb $(FLOW_SETUP) flow/finish.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
 
@@ -68,8 +79,10 @@ PLATFORM = $(FLOW_HOME)/platforms/asap7
 build/final.gds: build/final.odb flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py --def build/final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
 		--lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef --lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(foreach vt,$(SWAP_VT),--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
 		$(foreach sram,fakeram7_256x32 fakeregfile_64x64 fakeram_256x64,--lef $(PLATFORM)/lef/$(sram).lef) \
-		--gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds --allow-empty '^fake' \
+		--gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+		$(foreach vt,$(SWAP_VT),--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds) --allow-empty '^fake' \
 		--out $@ > build/logs/merge_gds.log 2>&1 || { cat build/logs/merge_gds.log; exit 1; }
 	cat build/logs/merge_gds.log
 
@@ -87,24 +100,48 @@ check-clock: build/final.odb
 	fi
 	@grep -E 'check_clock: [1-9] failed' build/logs/check_clock_bad.log
 
-# both releases in one call: release 1.0 from the RTL to GDS and its views, release 1.1 as the ECO on
-# its final database; then the two sign-off runs side by side, the reports, and the project's own
-# checks of both, each with its power runs side by side
+# mean clock arrival at the registers at SS, TT and FF against the tree target of release 1.1,
+# one corner a session, and once against a target 20 ps later, which must fail
+LATENCY_TARGET ?= ss:231.6 tt:171.2 ff:137.7
+LATENCY_TOLERANCE_PS ?= 5
+.PHONY: check-latency
+check-latency: build/final.odb build/final.spef flow/check_latency.tcl
+	@mkdir -p build/logs
+	for target in $(LATENCY_TARGET); do \
+		corner=$${target%%:*}; \
+		LATENCY_CORNER=$$corner LATENCY_REFERENCE_PS=$${target##*:} LATENCY_TOLERANCE_PS=$(LATENCY_TOLERANCE_PS) \
+			$(PNR) -log build/logs/check_latency_$$corner.log flow/check_latency.tcl > /dev/null 2>&1; status=$$?; \
+		grep '^check_latency' build/logs/check_latency_$$corner.log || echo "check_latency: no result at $$corner"; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
+	@target="$(firstword $(LATENCY_TARGET))"; \
+	if LATENCY_CORNER=$${target%%:*} LATENCY_REFERENCE_PS=$$(awk "BEGIN { print $${target##*:} + 20 }") LATENCY_TOLERANCE_PS=$(LATENCY_TOLERANCE_PS) \
+		$(PNR) -log build/logs/check_latency_bad.log flow/check_latency.tcl > /dev/null 2>&1; then \
+		echo "check_latency passed a target 20 ps late"; exit 1; \
+	fi
+	@grep -E '^check_latency: .* FAIL' build/logs/check_latency_bad.log
+
+# the three releases in one call: release 1.0 from the RTL to GDS and its views, release 1.1 as the
+# ECO on its final database, release 1.2 from its own synthesis to GDS and its views; then the three
+# sign-off runs side by side, the reports, and the project's own checks of all three side by side
 OWN_CHECKS = check-floorplan check-clock reset-x scan-shift gated-share slvt-share power-ratios
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 7
-CHECK_JOBS ?= 3
+SIGNOFF_JOBS ?= 5
+CHECK_JOBS ?= 2
 CHECK_THREADS ?= 2
-.PHONY: signoff-1.0 signoff-1.1 checks-1.0 checks-1.1
-signoff: build/final.gds views runs/layout.png eco1-design eco1-views eco1-image
-	rm -f build/signoff.failed build/eco1/signoff.failed
-	$(MAKE) --no-print-directory -j 2 signoff-1.0 signoff-1.1
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 checks-1.0 checks-1.1 checks-1.2
+signoff: build/final.gds views runs/layout.png eco1-design eco1-views eco1-image grade-design grade-views grade-image
+	rm -f build/signoff.failed build/eco1/signoff.failed build/grade/signoff.failed
+	$(MAKE) --no-print-directory -j 3 signoff-1.0 signoff-1.1 signoff-1.2
 	$(MAKE) --no-print-directory reports || touch build/signoff.failed
 	$(MAKE) --no-print-directory -k eco1-reports eco1-equivalence eco1-except-check eco1-bench-luma eco1-bench-case \
 		eco1-views-check || touch build/eco1/signoff.failed
-	$(MAKE) --no-print-directory -k -j 2 checks-1.0 checks-1.1
+	$(MAKE) --no-print-directory -k grade-reports grade-equivalence grade-views-check grade-survey \
+		|| touch build/grade/signoff.failed
+	$(MAKE) --no-print-directory -k -j 3 checks-1.0 checks-1.1 checks-1.2
 	@if [ -e build/signoff.failed ]; then echo "make signoff: the sign-off run of release 1.0 failed"; exit 1; fi
 	@if [ -e build/eco1/signoff.failed ]; then echo "make signoff: the sign-off run of release 1.1 failed"; exit 1; fi
+	@if [ -e build/grade/signoff.failed ]; then echo "make signoff: the sign-off run of release 1.2 failed"; exit 1; fi
 
 signoff-1.0:
 	signoff run signoff/shale_blc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/signoff.failed
@@ -112,11 +149,18 @@ signoff-1.0:
 signoff-1.1:
 	signoff run signoff/shale_blc_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/eco1/signoff.failed
 
+signoff-1.2:
+	@mkdir -p build/grade
+	signoff run signoff/shale_blc_1220.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/grade/signoff.failed
+
 checks-1.0:
 	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) SIM_THREADS=$(CHECK_THREADS) CHECK_STAGE=final $(OWN_CHECKS)
 
 checks-1.1:
 	$(MAKE) --no-print-directory eco1-checks ECO_JOBS=$(CHECK_JOBS) CHECK_THREADS=$(CHECK_THREADS)
+
+checks-1.2:
+	$(MAKE) --no-print-directory grade-checks GRADE_JOBS=$(CHECK_JOBS) CHECK_THREADS=$(CHECK_THREADS)
 
 # cell counts by origin and the five worst paths of each mode and check, for the run record
 .PHONY: reports
@@ -150,6 +194,9 @@ ci:
 	signoff run signoff/shale_blc.toml --early build/placed.def -j 8 --out build/signoff_early
 	$(MAKE) eco1-design eco1-bench-luma eco1-bench-case
 	signoff run signoff/shale_blc_eco1.toml --only lock,design,bench -j 8 --out build/eco1/signoff_ci
+	$(MAKE) grade-design
+	signoff run signoff/shale_blc_1220.toml --only lock -j 8 --out build/grade/signoff_lock
+	$(MAKE) grade-early
 
 # layout picture of the placed design, reduced for the README
 .PHONY: image-placed
@@ -160,3 +207,4 @@ image-placed: build/placed.def flow/image.tcl
 include checks/checks.mk
 include flow/views.mk
 include eco/eco1.mk
+include grade/grade.mk
