@@ -8,10 +8,13 @@ SWAP_VT_MARGIN_PS ?=
 SETUP_MARGIN_PS ?=
 # die and signal pins of an earlier release to keep, as Tcl from flow/def_pins.py, if set
 FLOORPLAN_FROM ?=
+# hold slack of each data port of an earlier release, which the routed repair keeps, if set
+PORT_HOLD_FROM ?=
 # mean clk arrival at SS, on the routed wires, that a common trunk at the root of the tree brings the
 # tree to, if set
 CLOCK_TRUNK_TARGET_PS ?=
-export FLOW_HOME VT_LIST SWAP_VT SWAP_VT_BUDGET SWAP_VT_MARGIN_PS SETUP_MARGIN_PS CLOCK_TRUNK_TARGET_PS FLOORPLAN_FROM
+export FLOW_HOME VT_LIST SWAP_VT SWAP_VT_BUDGET SWAP_VT_MARGIN_PS SETUP_MARGIN_PS CLOCK_TRUNK_TARGET_PS FLOORPLAN_FROM \
+	PORT_HOLD_FROM
 
 RTL_SOURCES := $(sort $(wildcard rtl/*.v))
 RTL_INCLUDES := $(sort $(wildcard rtl/*.vh))
@@ -61,7 +64,7 @@ build/stamps/cts.sha: build/placed.odb $(FLOW_SETUP) constraints/shift.sdc flow/
 	$(call stamp,$(PNR_VERSION))
 build/stamps/route.sha: build/cts.odb $(FLOW_SETUP) flow/route.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
-build/stamps/eco.sha: build/route.odb $(FLOW_SETUP) constraints/shift.sdc flow/eco.tcl FORCE
+build/stamps/eco.sha: build/route.odb $(FLOW_SETUP) constraints/shift.sdc flow/eco.tcl $(PORT_HOLD_FROM) FORCE
 	$(call stamp,$(PNR_VERSION) $(CLOCK_TRUNK_TARGET_PS))
 build/stamps/final.sha: build/eco.odb $(FLOW_SETUP) flow/finish.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
@@ -76,7 +79,9 @@ build/final.def build/final.v build/final.spef: build/final.odb
 # the GDS, cell layouts merged into the routed DEF; the SRAMs have no layout and stay abstract
 PYTHON_EXE ?= python3
 PLATFORM = $(FLOW_HOME)/platforms/asap7
-build/final.gds: build/final.odb flow/merge_gds.py
+build/stamps/gds.sha: build/final.def flow/merge_gds.py FORCE
+	$(call stamp,$(SWAP_VT))
+build/final.gds: build/stamps/gds.sha
 	$(PYTHON_EXE) flow/merge_gds.py --def build/final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
 		--lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef --lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 		$(foreach vt,$(SWAP_VT),--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
@@ -161,6 +166,28 @@ checks-1.1:
 
 checks-1.2:
 	$(MAKE) --no-print-directory grade-checks GRADE_JOBS=$(CHECK_JOBS) CHECK_THREADS=$(CHECK_THREADS)
+
+# other draws of the sign-off's sampled DRC on a release's final layout, one after another, each with
+# its own seed and folder, and the windows of the die that they covered; a draw without window clips
+# must fail the count
+DRC_CONFIG ?= signoff/shale_blc_eco1.toml
+DRC_SEEDS ?= 1 2 3
+DRC_JOBS ?= 4
+DRC_NAME = $(basename $(notdir $(DRC_CONFIG)))
+.PHONY: drc-draws drc-windows
+drc-draws:
+	@mkdir -p build/drc
+	for seed in $(DRC_SEEDS); do \
+		[ -f build/drc/$(DRC_NAME)_s$$seed/report.json ] && continue; \
+		signoff run $(DRC_CONFIG) --only drc --seed $$seed -j $(DRC_JOBS) --out build/drc/$(DRC_NAME)_s$$seed \
+			> build/drc/$(DRC_NAME)_s$$seed.log 2>&1 || { tail -5 build/drc/$(DRC_NAME)_s$$seed.log; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory drc-windows
+
+drc-windows:
+	$(call expect_failure,build/drc/cases/empty.log,$(PYTHON_EXE) flow/drc_windows.py --die 203.04 126.9 empty=tests/cases/drc_draw_empty,no window clips)
+	$(PYTHON_EXE) flow/drc_windows.py --die 203.04 126.9 \
+		$(foreach seed,$(DRC_SEEDS),s$(seed)=build/drc/$(DRC_NAME)_s$(seed)) | tee build/drc/$(DRC_NAME)_windows.txt
 
 # cell counts by origin and the five worst paths of each mode and check, for the run record
 .PHONY: reports

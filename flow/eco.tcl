@@ -89,6 +89,39 @@ repair_timing -setup -setup_margin [setup_margin 5]
 if {[llength $swap_vt_list]} {
     swap_vt routed 5
 }
+
+# the hold slack of each data port no less than an earlier release's, where its figures are given, so
+# that a parent built for that release keeps its hold margins: a port short of it has its minimum
+# delay moved by the difference less the repair's margin while the hold repair runs
+if {[info exists ::env(PORT_HOLD_FROM)] && $::env(PORT_HOLD_FROM) ne ""} {
+    set handle [open $::env(PORT_HOLD_FROM)]
+    set moved 0
+    foreach line [split [read $handle] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign $line name reference
+        set port [get_ports -quiet $name]
+        if {[llength $port] != 1 || ![string is double -strict $reference]} {
+            error "eco: cannot read the port hold line '$line'"
+        }
+        set slack [get_property $port slack_min]
+        if {$slack >= $reference + 1.0} {
+            continue
+        }
+        set shift [expr {max(0.0, $reference - 5.0)}]
+        set clock [expr {[string match ring_* $name] ? $ring_clock : $pixel_clock}]
+        if {[get_property $port direction] eq "input"} {
+            set_input_delay {*}$clock -min [expr {-$shift}] $port
+        } else {
+            set_output_delay {*}$clock -min $shift $port
+        }
+        puts [format "eco: port %s hold %.1f ps against %.1f ps, minimum delay moved by %.1f ps" $name $slack $reference $shift]
+        incr moved
+    }
+    close $handle
+    puts "eco: $moved ports held to the earlier release's hold slack"
+}
 repair_hold
 use_shift_constraints
 repair_hold

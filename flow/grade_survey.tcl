@@ -19,3 +19,14 @@ with_output_to_variable text {
 set file [open $out/failing.json w]
 puts $file $text
 close $file
+
+# the same database with the low-Vt swap alone, where SWAP_VT is set: the cells that each unit
+# takes to reach zero slack without any other change
+if {[llength $swap_vt_list]} {
+    foreach vt $swap_vt_list {
+        read_lef $lef_dir/asap7sc7p5t_28_[string range $vt 0 end-2]_1x_220121a.lef
+    }
+    swap_vt survey 0
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+}

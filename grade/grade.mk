@@ -7,8 +7,10 @@ GRADE_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard grade/*.patch)
 GRADE_COPIED = Makefile design.json rtl model tb constraints checks flow tools tests eco grade
 GRADE_INPUTS = $(shell find $(GRADE_COPIED) -type f 2>/dev/null | sort)
 GRADE_PINS = build/grade/pins_1.1.tcl
+GRADE_PORT_HOLD = build/grade/port_hold_1.1.txt
 GRADE_VARS = SWAP_VT=SLVT SWAP_VT_BUDGET=grade/slvt_budget.txt BENCH_ARGS=+period_ns=0.820 \
-	FLOORPLAN_FROM=$(abspath $(GRADE_PINS)) CLOCK_TRUNK_TARGET_PS=231.6 SETUP_MARGIN_PS=25 SWAP_VT_MARGIN_PS=10
+	FLOORPLAN_FROM=$(abspath $(GRADE_PINS)) CLOCK_TRUNK_TARGET_PS=231.6 SETUP_MARGIN_PS=25 SWAP_VT_MARGIN_PS=10 \
+	PORT_HOLD_FROM=$(abspath $(GRADE_PORT_HOLD))
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_TREE) $(GRADE_VARS)
 
 .PHONY: grade-tree grade-design grade-synth grade grade-views grade-views-check grade-image grade-reports \
@@ -33,7 +35,7 @@ build/grade/design.json: build/grade/tree.done flow/eco_design.py
 # synthesis and layout in the copy, each stage redone only on a change of its inputs' content
 grade-synth: build/grade/tree.done
 	$(GRADE_MAKE) synth
-grade: build/grade/tree.done $(GRADE_PINS)
+grade: build/grade/tree.done $(GRADE_PINS) $(GRADE_PORT_HOLD)
 	$(GRADE_MAKE) build/final.gds
 $(GRADE_OUT)/final.gds: grade
 
@@ -41,6 +43,14 @@ $(GRADE_OUT)/final.gds: grade
 $(GRADE_PINS): $(ECO_OUT)/final.def flow/def_pins.py
 	@mkdir -p $(dir $@)
 	python3 flow/def_pins.py $< $@
+
+# the hold slack at FF of each data port of release 1.1, which the grade keeps
+$(GRADE_PORT_HOLD): $(ECO_OUT)/final.odb $(ECO_OUT)/final.spef build/eco1/tree.done flow/port_hold.tcl
+	@mkdir -p $(dir $@)
+	cd $(ECO_TREE) && PORT_HOLD_OUT=$(abspath $@).new $(PNR) -log $(abspath $(dir $@))/port_hold.log \
+		$(abspath flow/port_hold.tcl) > /dev/null 2>&1 || { tail -20 $(abspath $(dir $@))/port_hold.log; exit 1; }
+	grep '^port_hold' $(dir $@)port_hold.log
+	mv $@.new $@
 
 # the synthesized netlist before any layout, for the sign-off's early run
 grade-early: grade-synth build/grade/design.json
@@ -54,6 +64,18 @@ grade-views: grade
 grade-views-check: grade-views
 	cmp views/1.1/shale_blc.lef $(GRADE_OUT)/views/shale_blc.lef
 	$(GRADE_MAKE) views-check views-shift-check parent-route
+	$(MAKE) --no-print-directory grade-arcs
+
+# the port arcs of the grade's models against release 1.1's at each corner, and once against a
+# model without pins, which must fail
+.PHONY: grade-arcs
+grade-arcs: grade-views
+	$(call expect_failure,build/grade/cases/lib_no_pins.log,python3 flow/lib_compare.py views/1.1/shale_blc_ff.lib tests/cases/lib_no_pins.lib,no pin with a timing arc)
+	@mkdir -p build/grade/reports
+	for corner in ss tt ff; do \
+		echo "$$corner:"; python3 flow/lib_compare.py views/1.1/shale_blc_$$corner.lib $(GRADE_OUT)/views/shale_blc_$$corner.lib || exit 1; \
+	done > build/grade/reports/arcs.txt
+	cat build/grade/reports/arcs.txt
 
 # the views that are committed under views/1.2 and compared by the sign-off's rebuilt check
 GRADE_VIEWS = shale_blc.lef $(foreach corner,ss tt ff shift_ss shift_ff,shale_blc_$(corner).lib)
@@ -83,15 +105,18 @@ GRADE_JOBS ?= 3
 grade-checks: grade
 	$(GRADE_MAKE) -k -j $(GRADE_JOBS) SIM_THREADS=$(CHECK_THREADS) CHECK_STAGE=final $(OWN_CHECKS) check-latency
 
-# the routed database of release 1.1 timed at 820 ps: failing setup paths by unit
+# the routed database of release 1.1 timed at 820 ps: failing setup paths by unit, and the cells that
+# a low-Vt swap alone takes by unit, under the grade's budget
 GRADE_SURVEY = build/grade/survey
 grade-survey: $(GRADE_SURVEY)/units.txt
-$(GRADE_SURVEY)/units.txt: $(ECO_OUT)/final.odb $(ECO_OUT)/final.spef build/grade/tree.done flow/grade_survey.tcl \
-		flow/grade_survey.py
+$(GRADE_SURVEY)/units.txt: $(ECO_OUT)/final.odb $(ECO_OUT)/final.spef build/eco1/tree.done build/grade/tree.done flow/grade_survey.tcl \
+		flow/grade_survey.py flow/vt_swap.tcl grade/slvt_budget.txt
 	mkdir -p $(GRADE_SURVEY)
 	cd $(ECO_TREE) && SURVEY_SDC=$(abspath $(GRADE_TREE))/constraints/func.sdc SURVEY_OUT=$(abspath $(GRADE_SURVEY)) \
+		SWAP_VT=SLVT SWAP_VT_BUDGET=$(abspath grade/slvt_budget.txt) SWAP_VT_MARGIN_PS= \
 		$(PNR) -log $(abspath $(GRADE_SURVEY))/survey.log $(abspath flow/grade_survey.tcl) > /dev/null 2>&1 \
 		|| { tail -20 $(abspath $(GRADE_SURVEY))/survey.log; exit 1; }
-	grep -E '^(worst slack|tns)' $(GRADE_SURVEY)/survey.log
-	python3 flow/grade_survey.py $(GRADE_SURVEY)/failing.json > $@
+	python3 flow/grade_survey.py $(GRADE_SURVEY)/failing.json > $@.new
+	grep -E '^(worst slack|tns|vt_swap)' $(GRADE_SURVEY)/survey.log >> $@.new
+	mv $@.new $@
 	cat $@
