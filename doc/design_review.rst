@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work, by readers who had no part in it, and each
 finding was worked through with a concrete failing case. A second review of the plan added the cases R2-1 to
-R2-5, a reading of the first signed-off layout (r05) the cases R3-1 to R3-6, and a reading of release 1.0 the
-cases R4-1 to R4-3. The table gives each finding, its fix and the test or run that covers it. Bench runs are named by their
+R2-5, a reading of the first signed-off layout (r05) the cases R3-1 to R3-6, a reading of release 1.0 the
+cases R4-1 to R4-3, a reading of release 1.1 the cases R5-1 to R5-5, and the review of the speed grade at
+1.22 GHz (:doc:`specification`, Speed grade at 1.22 GHz) the cases G-1 to G-4. The table gives each finding, its fix and the test or run that covers it. Bench runs are named by their
 ``+test`` argument (see :doc:`verification`).
 
 .. list-table::
@@ -165,3 +166,66 @@ cases R4-1 to R4-3. The table gives each finding, its fix and the test or run th
      - Shift-mode models at SS and FF, and a routing trial of an empty parent with both copies.
      - ``make views-shift-check`` (within 30 ps at SS and FF); ``make parent-route``: 254 of 254 pins routed,
        0 violations
+   * - R5-1
+     - low
+     - The README and the release notes named the tags ``v1.0`` and ``v1.1``, which a fresh clone of the
+       project does not have.
+     - Releases are identified by commit: the commit of the signed-off run and the commit that records it.
+     - README, release table; :doc:`release_notes`
+   * - R5-2
+     - low
+     - The record of the ECO derived the bound of 490 rerouted nets as twice the cone's nets and leaves, which
+       is 488; the sign-off gave 489, inside the bound only by its rounding.
+     - The exact arithmetic of each bound, the figures known when it was set, and the 17.7 ps of setup at SS
+       that the bound cost, in plain words. No goal changed.
+     - run record r10
+   * - R5-3
+     - medium
+     - ``make signoff`` printed an ECO cell breakdown that its own record called wrong (2,107 cells "removed
+       by repair"), since the patched synthesis names its gates afresh.
+     - Cells matched by instance name between the 1.0 and 1.1 final netlists: 143 removed, 159 added,
+       0 resized, as the sign-off counts them; a netlist line that cannot be read stops the report.
+     - ``make eco1-reports`` with its bad case ``eco1-cells-check``
+   * - R5-4
+     - low
+     - The cone and repair stages of the ECO each defined the same procedures, so a fix to one could miss the
+       other.
+     - One sourced file, ``flow/eco_common.tcl``; the 1.1 final DEF stays byte-identical to run r10's.
+     - ``make eco1`` from an empty build folder, compared with r10's DEF
+   * - R5-5
+     - medium
+     - The sign-off's DRC draws 55 of the die's 273 windows, so a fault elsewhere is never seen.
+     - Further draws with other seeds on the 1.1 and 1.2 layouts, each in a folder of its own, and the windows
+       that they covered counted from their clips.
+     - ``make drc-draws``, ``make drc-windows``; run record *DRC draws on releases 1.1 and 1.2*
+   * - G-1
+     - high
+     - At 820 ps the worst paths of 1.0 and the luma cone of 1.1 miss by 83 to 98 ps; a failing path needs more
+       than half its cells in SLVT, and SLVT alone on the tap-weight and sum cones would need about 15,500 cells
+       against a cap of about 14,800.
+     - The 1.1 database timed at 820 ps and counted by unit; a budget of SLVT cells for each unit, 11,000 in
+       all; no unit needed re-pipelining. The grade is synthesized at 820 ps and repaired by sizing to a 25 ps
+       margin; the swap, run after sizing, found no path to take.
+     - ``make grade-survey`` (run record r11: 611 failing endpoints, 2,100 swaps reach -2.9 ps); the grade's
+       own SLVT check (0%); bench ``workload`` at 820 ps (latency and throughput, sign-off goals)
+   * - G-2
+     - medium
+     - Of the 33 to 37 ps by which the capture clock leads at the derates, only 0.5 to 15.6 ps is real skew; the
+       rest is derate on the clock path that launch and capture do not share.
+     - A common trunk at the root of ``clk``, which every register shares. Reconvergence credit takes back its
+       derate, so it gains no setup; it serves the tree target (G-4). Balancing was not tried.
+     - Worst-path reports of the grade with launch, capture and reconvergence columns, with and without the
+       trunk (run record r12)
+   * - G-3
+     - medium
+     - A throughput goal of 1.21 Gpixel/s is under the 1.2146 that 165 Hz needs.
+     - The goal is at least 1.215 Gpixel/s.
+     - ``[[goal]] bench_gpixels_per_s`` in ``signoff/shale_blc_1220.limits.toml``
+   * - G-4
+     - medium
+     - A parent built for 1.1 keeps 5.7 ps of hold on the pixel inputs at FF; a faster tree breaks it, a slower
+       one its setup on ``m_axis_tready``.
+     - The grade's mean clock arrival at the registers within 5 ps of 1.1's at SS, TT and FF, set by the trunk
+       on the routed wires.
+     - Sign-off goal on ``clock_latency_ns``; ``make grade-latency`` at SS, TT and FF; the 1.2 Liberty port
+       arcs against 1.1's (:doc:`integration`, Release 1.2)

@@ -25,6 +25,39 @@ traced. Every other arc moves by at most 0.1 ps. A parent that met timing with t
 again with the 1.1 models for the pixel input. Release 1.1 also adds the shift-mode models at SS and FF
 (``views/1.1/shale_blc_shift_ss.lib`` and ``_ff.lib``, see `Shift-mode timing`_).
 
+Release 1.2
+-----------
+
+Release 1.2 is the speed grade of release 1.1 at 1.22 GHz: the same function with ``clk`` at 820 ps, built
+from its own synthesis to GDS (:doc:`specification`, Speed grade at 1.22 GHz; run record *r12: release 1.2,
+the speed grade at 820 ps*). It is a drop-in for release 1.1. The figures of this section come from run r13,
+the signed-off run of release 1.2.
+
+* Abstract: ``views/1.2/shale_blc.lef`` equals the 1.1 abstract byte for byte (``make grade-views-check``
+  compares them): outline, pins, pin order, layers, keep-outs and supply straps are the same. The grade uses no
+  SLVT cell, so its abstract has no SLVT implant layer.
+* Clock: the parent drives ``clk`` at 820 ps. The mean clock arrival at the registers, to which the port
+  budgets are referred, is 234.3 ps at SS in the sign-off (1.1: 231.6 ps), and 235.2, 173.3 and 138.7 ps at SS, TT and FF
+  in the project's own check (1.1 read by the same check: 230.3, 170.1 and 136.6 ps). A parent's port flops
+  balanced to 1.1 stay balanced.
+* Port budgets: unchanged in ps (380 in, 420 out, ring 4 ns), so the parent's side of every pixel port path
+  keeps its time while the block's side shrinks by 121 ps. ``rst_n``, ``m_axis_tready`` and the pixel inputs
+  are timed at 820 ps.
+* Hold at the ports: at FF every functional data input keeps at least the hold slack that release 1.1 had at
+  that pin against the budget; the routed repair held 35 ports to it. Outputs are not held so: their hold
+  slack at FF is at least 42.5 ps against the budget, up to 13.2 ps less than 1.1's on ``m_axis_tdata``.
+* Timing models: ``views/1.2/`` holds the Liberty models at SS, TT and FF and the shift-mode models at SS and
+  FF. Against 1.1's, the first table value of each arc (smallest slew and load) moves as ``make grade-arcs``
+  prints: at FF the hold arcs of ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast`` and ``rst_n`` fall by
+  8.9 to 28.5 ps, those of ``s_axis_tuser`` and ``m_axis_tready`` rise by 2.0 and 6.6 ps, and the outputs'
+  clock-to-output moves by -8.2 to +17.8 ps; the minimum period of ``clk`` at SS is 775.1 ps (1.1: 934.2 ps). A parent built for
+  1.1 must be timed again with the 1.2 models, for hold as well as setup.
+* Power at 1.22 GHz: 69.0 mW at TT from the sign-off's ``workload`` run at 820 ps (1.1: 61.4 mW at 941 ps),
+  of which 46.6 mW in the SRAMs; static drop 1.60% (1.1: 1.44%).
+* SLVT share: 0% (cap 28%); the SLVT budget of 11,000 cells by unit was not drawn on.
+* Cells: 50,103 synthesized, 55,867 placed cells without the tap and end cells (1.1: 52,791), both by the
+  sign-off's count.
+
 Views
 -----
 

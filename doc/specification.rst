@@ -632,3 +632,53 @@ The RTL is frozen at commit 722cb28, after the first whole sign-off run found
 no fault in it (runs/r03). The die is 203.04 x 126.90 um (25,766 um2) at the
 freeze. A later change to the RTL needs a reason from a sign-off report, a
 review or a failing test, and is recorded in runs/ with it.
+
+Speed grade at 1.22 GHz
+-----------------------
+
+Release 1.2 is the function of release 1.1 (the RTL with the patches of ``eco/``) at a ``clk`` period of
+820 ps, for the primary pipe of a 165 Hz panel of 1440 x 3200: 1.06 x 165 / 144 = 1.215 Gpixel/s with the
+same blanking. It is a drop-in for release 1.1: the same outline, pins, pin order and ports, and the same
+mean clock arrival at the registers. Every other target stands as for release 1.0, in the same units.
+
+Constraints. The functional constraints differ from release 1.1's only in the period of ``clk`` and the two
+clock-domain bounds, all 820 ps (``grade/01_period_820.patch``). The setup uncertainty stays 28 ps and the
+hold uncertainty 8 ps, the derates 0.95 and 1.05 (0.90 and 1.10 on the SRAMs), and the port budgets 380 ps
+in and 420 ps out from the mean clock arrival. Since the budgets stay fixed while the period shrinks, the
+121 ps come entirely out of the block's side of each port path (440 ps left for the input paths, 400 ps for
+the output paths) and out of every register-to-register path. The shift mode keeps its 10 ns.
+
+Margins. Synthesis maps the design for the 820 ps clock, and every setup repair of the layout (placement,
+clock tree and routed repair) aims at 25 ps instead of the 10, 10 and 5 ps of release 1.0. The layout tool's
+timer and the sign-off's have parted by 5 to 16 ps on the same database (release 1.0: +38.0 against +43.2 ps;
+release 1.1: +6.8 against +22.8 ps), so a 25 ps margin in the layout tool covers that difference in either
+direction without a second round. Hold is repaired to the same 6 ps beyond the uncertainty as before.
+
+SLVT budget. The cap is 28% of the cells. The routed database of release 1.1, timed at 820 ps, misses on 611
+endpoints, with 3,809 cells on the failing paths; a swap of cells to SLVT alone takes 2,100 of them to reach
+-2.9 ps (run record r11). Each unit has a budget of SLVT cells (``grade/slvt_budget.txt``), 11,000 in all
+(20.8% of the cells of release 1.1): luma 200, downsampler 400, filter 800, tap weight 3,500, sum 3,500,
+scaling 2,000, the rest of the upsampler 300 and the other units 300. A swapped cell counts to the unit of
+the endpoint whose path it was swapped for. The swap (``flow/vt_swap.tcl``) runs after the sizing repair of
+each stage, on the paths that are still under 10 ps, because an SLVT cell anywhere adds the SLVT implant
+layers to the abstract's obstructions and the abstract must stay release 1.1's.
+
+Pipeline. Every unit's need fits its budget, so no stage is re-pipelined: the latency stays at 18 cycles of
+the 24 allowed, and the output buffers at latency + 3 = 21 entries.
+
+Clock tree. The tree is built as for release 1.0. A common trunk between the ``clk`` pin and the root buffer
+then brings the mean clock arrival at the registers to release 1.1's 231.6 ps at SS, which keeps the figures
+at TT and FF within 5 ps of 171.2 and 137.7 ps as well. The trunk is tuned on the routed and extracted wires
+of the routed repair stage: a buffer is added at the root while the mean is short of the target, of the size
+that brings it nearest. Every register shares the trunk, so the reconvergence credit takes back its derate
+and it changes no setup or hold slack; it moves only the arrival to which the parent's port flops are
+balanced.
+
+Ports. A parent built for release 1.1 keeps the hold slack that release 1.1 had at each data port at FF: the
+routed repair reads 1.1's hold slack of every functional data port (``flow/port_hold.tcl``) and, where the
+grade's is smaller, moves that port's minimum delay while the hold repair runs, so that its slack ends at or
+above 1.1's.
+
+Floorplan. The die and the signal pins are those of release 1.1's final DEF (``flow/def_pins.py``), taken
+as they stand instead of being sized and placed afresh. The macros, taps, supply grid and scan are built as
+for release 1.0.

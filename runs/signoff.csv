@@ -17,6 +17,24 @@ shale_blc,setup_slack_ns,0.043223
 shale_blc,synth_cells,48380
 shale_blc,timed_endpoints,43134
 shale_blc,wire_length_um,398265
+shale_blc_1220,bench_activity_end_ns,127931
+shale_blc_1220,bench_activity_start_ns,47321.8
+shale_blc_1220,bench_frame_gap_cycles,21
+shale_blc_1220,bench_gpixels_per_s,1.219
+shale_blc_1220,bench_latency_cycles,18
+shale_blc_1220,cell_area_um2,9106.22
+shale_blc_1220,core_area_um2,25057.8
+shale_blc_1220,die_area_um2,25765.8
+shale_blc_1220,excepted_endpoints,4543
+shale_blc_1220,exceptions,7
+shale_blc_1220,hold_slack_ns,0.006845
+shale_blc_1220,max_delays_ns,0.82
+shale_blc_1220,period_ns,0.82
+shale_blc_1220,power_mw,69.0239
+shale_blc_1220,setup_slack_ns,0.05788
+shale_blc_1220,synth_cells,50103
+shale_blc_1220,timed_endpoints,43134
+shale_blc_1220,wire_length_um,403637
 shale_blc_eco1,bench_activity_end_ns,145795
 shale_blc_eco1,bench_activity_start_ns,53291.2
 shale_blc_eco1,bench_frame_gap_cycles,21
