@@ -39,11 +39,12 @@ early: build/placed.odb
 include tools/tools.mk
 
 # a stage runs again only when the content of its inputs changes, since each stamp holds
-# their hashes and the tool's version and is rewritten only when these differ
+# their hashes and the tool's version and is rewritten only when these differ; the new stamp is
+# written under a name of its own, since the checks of the releases run side by side
 define stamp
 	@mkdir -p $(dir $@)
-	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 build/stamps/synth.sha: $(RTL_SOURCES) $(RTL_INCLUDES) tools/synth.tcl constraints/func.sdc FORCE
