@@ -11,6 +11,10 @@ and by the commit that records that run.
      - signed-off run
      - run made at commit
      - recorded by commit
+   * - 1.2
+     - r14
+     - e865b5b
+     - @REC@
    * - 1.1
      - r10
      - 4e285d8
@@ -19,6 +23,71 @@ and by the commit that records that run.
      - r09
      - 9d0fd91
      - 7131461
+
+Release 1.2
+-----------
+
+Release 1.2 is a speed grade of release 1.1: the same function, with the BT.2020 luma weights, at a ``clk``
+period of 820 ps (1.22 GHz) instead of 941 ps, for the primary pipe of a 165 Hz panel. It is a drop-in for
+release 1.1: the same outline, pins, pin order and ports, and the same mean clock arrival at the registers
+within 5 ps at SS, TT and FF. It is built from its own synthesis to GDS in ``build/grade/tree``, a copy of the
+project with the patches of ``eco/`` and ``grade/``, and signed off with ``signoff/shale_blc_1220.toml``, whose
+limits (``signoff/shale_blc_1220.limits.toml``) are the locked ones with the period and the clock-domain
+bounds at 0.820 ns and the throughput goal at 1.215 Gpixel/s. Releases 1.0 and 1.1 build and sign off as
+before: ``make signoff`` rebuilds the byte-identical 1.0 layout, the 1.1 ECO on it, and the grade.
+
+Release 1.2 is signed off by run r14, one ``make signoff`` in a clean clone of commit e865b5b: its
+configuration gave SIGNOFF PASS, and its own checks passed in the same call. Run r13 (commit 94c8699) gave
+the same verdict on the same layout, with SIGNOFF PASS for all three configurations in one call. In r14 the
+1.1 sign-off was stopped by the out-of-memory killer; run alone in r14's build it had passed 26 checks with
+none failed when this was written, with five still running; one call that
+passes all three sign-offs and every own check together is still to be run (run record *r14: releases 1.0,
+1.1 and 1.2 in one call*).
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack at SS, ``func`` and ``shift``
+     - +57.9 ps at 820 ps, +4,703.8 ps
+   * - hold slack at FF, both modes
+     - +6.8 ps
+   * - throughput, latency
+     - 1.219 Gpixel/s at 820 ps (goal at least 1.215), 18 cycles
+   * - mean clock arrival at the registers, SS
+     - 234.3 ps in the sign-off (1.1: 231.6 ps)
+   * - clock insertion and skew at SS, own check
+     - 250.3 ps and 30.6 ps
+   * - cells
+     - 50,103 synthesized, 55,867 placed; no SLVT cell
+   * - power at TT, workload at 820 ps
+     - 69.0 mW, of which 46.6 mW in the SRAMs; standard-cell ratios half load 53.6%, idle 5.7% of
+       22.86 mW
+   * - static drop
+     - 1.60%
+
+Changes for the integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``clk`` at 820 ps; the port budgets stay in ps.
+* The abstract equals that of 1.1 byte for byte.
+* New timing models in ``views/1.2/`` (SS, TT, FF, and shift mode at SS and FF), whose port arcs differ from
+  1.1's; a parent built for 1.1 is to be timed again with them. Every functional data input keeps at least
+  1.1's hold slack at FF against the budget; outputs keep at least 42.5 ps. See :doc:`integration`,
+  Release 1.2.
+* Power rises with the clock: 69.0 mW against 61.4 mW for 1.1.
+
+Open items
+~~~~~~~~~~
+
+The open items of 1.1 stay open. The output ports' hold slack at FF is not held to 1.1's (up to 13.2 ps less
+on ``m_axis_tdata``, still at least 42.5 ps against the budget). The common trunk serves the tree target and
+gains no setup; a shorter tree under a longer shared trunk was not tried. The sampled DRC has not covered
+every window of either layout (run record *DRC draws on releases 1.1 and 1.2*).
 
 Release 1.1
 -----------

@@ -674,10 +674,11 @@ that brings it nearest. Every register shares the trunk, so the reconvergence cr
 and it changes no setup or hold slack; it moves only the arrival to which the parent's port flops are
 balanced.
 
-Ports. A parent built for release 1.1 keeps the hold slack that release 1.1 had at each data port at FF: the
-routed repair reads 1.1's hold slack of every functional data port (``flow/port_hold.tcl``) and, where the
-grade's is smaller, moves that port's minimum delay while the hold repair runs, so that its slack ends at or
-above 1.1's.
+Ports. A parent built for release 1.1 is to keep the hold slack that release 1.1 had at each data port at
+FF: the routed repair reads 1.1's hold slack of every functional data port (``flow/port_hold.tcl``) and, where
+the grade's is smaller, moves that port's minimum delay while the hold repair runs. Every input then ends at
+or above 1.1's slack. The hold repair does not add cells on the paths to output ports, so an output keeps the
+slack it has: at least 42.5 ps against the budget, up to 13.2 ps under 1.1's (run record r12).
 
 Floorplan. The die and the signal pins are those of release 1.1's final DEF (``flow/def_pins.py``), taken
 as they stand instead of being sized and placed afresh. The macros, taps, supply grid and scan are built as

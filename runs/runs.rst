@@ -164,3 +164,56 @@ areas are those of the floorplan (the core is the die less the 1.08 um supply ri
      - 25,058
      - 25,766
      - :doc:`r10_eco_luma`
+   * - r11
+     - e865b5b
+     - release 1.1's routed database timed at 820 ps, and a swap-only trial on it (r13 and r14 repeat it)
+     - -114.2 (layout tool; -2.9 after 2,100 SLVT swaps)
+     - -20,030
+     - not timed
+     - n/a
+     - n/a
+     - as r10
+     - 4,799
+     - 25,058
+     - 25,766
+     - :doc:`r11_grade_survey`
+   * - r12a to r12h
+     - trials, development build
+     - release 1.2: the grade from synthesis at 820 ps to GDS, eight trials
+     - +12.6 to +44.9 (layout tool); r12h +57.9 (sign-off)
+     - 0
+     - +6.8 (FF, r12h sign-off)
+     - 0
+     - 0 (r12g, r12h)
+     - 9,106 (r12h)
+     - 4,799
+     - 25,058
+     - 25,766
+     - :doc:`r12_grade`
+   * - r13
+     - 94c8699
+     - releases 1.0, 1.1 and 1.2: make signoff from a clean clone; SIGNOFF PASS for all three, the own checks of
+       1.2 stopped by a race between the parallel checks on a shared stamp; run stopped
+     - +57.9 (1.2)
+     - 0
+     - +6.8 (1.2, FF)
+     - 0
+     - 0
+     - 9,106 (1.2)
+     - 4,799
+     - 25,058
+     - 25,766
+     - :doc:`r14_release_1.2`
+   * - r14
+     - e865b5b
+     - releases 1.0, 1.1 and 1.2: make signoff of all three from a clean clone
+     - +57.9 (1.2)
+     - 0
+     - +6.8 (1.2, FF)
+     - 0
+     - 0
+     - 9,106 (1.2)
+     - 4,799
+     - 25,058
+     - 25,766
+     - :doc:`r14_release_1.2`

@@ -1,0 +1,95 @@
+DRC draws on releases 1.1 and 1.2
+=================================
+
+The sign-off's ``drc`` check runs the kit's deck on a sample of the die: 55 of its 273 windows of about
+10 x 10 um (21 columns by 13 rows), drawn by a seed. ``--seed N`` draws other windows. Each draw below is one
+``signoff run CONFIG --only drc --seed N --out FOLDER``, in a folder of its own, as ``make drc-draws`` runs it,
+and ``flow/drc_windows.py`` (``make drc-windows``) places each draw's windows on the grid from the clips that
+the check leaves in ``FOLDER/drc/windowN.gds`` and reads the markers from the check's report and
+``violations.txt``. The reports do not list the windows by name; the clips do, and every one of them was
+placed (a draw without clips fails the count).
+
+Release 1.1
+-----------
+
+The layout is run r10's: the draws ran in a clone of commit 4e285d8 whose build folder is r10's own, so they
+read the signed-off GDS. The first draw is the sign-off run of r10 itself (its default seed); thirteen more,
+seeds 1 to 10 and 13 to 15, followed on four cores each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - new windows
+     - windows covered
+     - judged markers
+     - stock markers (not judged)
+   * - r10 (default)
+     - 55
+     - 55
+     - 0
+     - 145,380
+   * - seeds 1, 2, 3, 4
+     - 36, 25, 17, 14
+     - 147
+     - 0
+     - 146,344 to 150,759
+   * - seeds 5 to 10
+     - 8, 8, 7, 7, 7, 5
+     - 189
+     - 0
+     - 143,247 to 149,184
+   * - seeds 13, 14, 15
+     - 5, 4, 0
+     - 198
+     - 0
+     - 144,782 to 153,030
+
+Fourteen draws covered 198 of the 273 windows; 75 were never drawn. Every draw had 0 markers in the rules that
+the check judges.
+
+Release 1.2
+-----------
+
+The layout is r14's, the same final DEF as trial r12h and run r13. The default draw is r14's own sign-off; r12h
+and r13 drew the same 55 windows and found the same 145,625 stock markers. Seeds 1, 2 and 3 ran, on three cores
+each, in a clone of commit f819883 (whose release 1.2 layout is the same) with a copy of trial h's final DEF and
+GDS, while other work shared the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - new windows
+     - windows covered
+     - judged markers
+     - stock markers (not judged)
+   * - r14 (default)
+     - 55
+     - 55
+     - 0
+     - 145,625
+   * - seeds 1, 2, 3
+     - 36, 26, 20
+     - 137
+     - 0
+     - 145,920 to 153,230
+
+Four draws covered 137 of the 273 windows; 136 were never drawn, 75 of them in rows 0 to 3. Fewer draws ran
+on release 1.2 than on 1.1, because its layout was final only late, and the machine's cores went first to the
+sign-off runs.
+
+Every draw passed: no marker in a judged rule. The stock markers lie in the 18 to 20 rules that the kit's stock
+blocks break too, which the check counts and does not judge; ``runs/drc_windows_1.1.txt`` and
+``runs/drc_windows_1.2.txt`` (written by ``flow/drc_windows.py``) give each draw's windows and its stock
+markers by rule.
+
+Why the sample does not close
+-----------------------------
+
+The draws do not take the windows evenly. Of the 75 windows of release 1.1 that no draw took, 57 lie in rows 0
+to 3, the band along the south edge where the eight SRAMs stand as black boxes 28 to 42 um tall with only their
+pins drawn; the rest are at the west, east and north edges. Each new draw added fewer windows than the one before
+(the last, seed 15, none), so more draws of the same kind would not reach every window in the time of a
+session. The windows under the SRAMs hold little but the SRAMs' pins, the pin channels and the M8 straps over them;
+their DRC stays open.

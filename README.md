@@ -1,23 +1,34 @@
 # Shale-BLC
 
-Shale-BLC is the local-contrast backlight compensation engine of a display pipe, hardened as one flat ASAP7
-macro, `shale_blc`, at 941 ps (1.0625 GHz). It measures a 32 x 32 block-mean luma grid of every frame, smooths
-it with a 5 x 5 bilateral filter, and corrects the next frame with a 16-tap weighted gain per pixel, one pixel per
-cycle. Configuration arrives over a byte-wide register ring at 100 MHz. The design is specified in
-[doc/specification.rst](doc/specification.rst), its ports and registers in [doc/interface.rst](doc/interface.rst).
+Shale-BLC is the local-contrast backlight compensation engine of a display pipe, hardened as one flat ASAP7 macro,
+`shale_blc`, at 941 ps (1.0625 GHz) and, as release 1.2, at 820 ps (1.22 GHz). It measures a 32 x 32 block-mean
+luma grid of every frame, smooths it with a 5 x 5 bilateral filter, and corrects the next frame with a 16-tap
+weighted gain per pixel, one pixel per cycle. Configuration arrives over a byte-wide register ring at 100 MHz. The
+design is specified in [doc/specification.rst](doc/specification.rst), its ports and registers in
+[doc/interface.rst](doc/interface.rst).
 
-![routed layout of release 1.1](runs/layout_1.1.png)
+![routed layout of release 1.2](runs/layout_1.2.png)
 
-This is release 1.1. It takes the BT.2020 luma weights, Y = (67R + 174G + 15B + 128) / 256, and was
-made as an ECO on the routed database of release 1.0, not by running the flow again. Both releases are
-**signed off**: one `make signoff` from a clean clone (run r10, commit 4e285d8) rebuilt release 1.0 from the
-committed files, built the 1.1 database from its final database, and gave SIGNOFF PASS for both configurations,
-`signoff/shale_blc.toml` and `signoff/shale_blc_eco1.toml`; the project's own checks of both passed in the same
-call. The RTL is frozen (see the specification, "RTL freeze"); the 1.1 change to the RTL, model and testbench
-stands as the patches in [eco/](eco/), which make applies to a copy in `build/eco1/tree`. The SRAMs have only a
+This is release 1.2, a speed grade of release 1.1 at 820 ps (1.22 GHz) for a 165 Hz panel: the function of release
+1.1, pin for pin a drop-in for it, built from its own synthesis to GDS in `build/grade/tree`. Release 1.2 is
+**signed off**: `signoff/shale_blc_1220.toml` gave SIGNOFF PASS in two clean runs of `make signoff`, run r13
+(commit 94c8699) and run r14 (commit e865b5b), on the same layout with the same figures, and its own checks passed
+in r14. In the same calls, releases 1.0 and 1.1 were rebuilt byte for byte and signed off again: r13 gave SIGNOFF
+PASS for all three configurations in one call (its 1.2 own checks then hit a race between the parallel checks,
+fixed in e865b5b); in r14 the 1.1 sign-off was stopped by the out-of-memory killer while a CI run shared the
+machine; run alone in r14's build, it had passed 26 checks with none failed when this was written, with five still
+running. One call that passes all three sign-offs and every own check together is still to be run
+([runs/r14_release_1.2.rst](runs/r14_release_1.2.rst)). The grade's changes to the constraints and the design
+description stand as the patch in [grade/](grade/), applied after those of [eco/](eco/). The SRAMs have only a
 typical timing view, so every figure that rests on them (their paths, power and the IR drop) is an estimate.
-Release notes are in [doc/release_notes.rst](doc/release_notes.rst), and the ECO's record in
-[runs/r10_eco_luma.rst](runs/r10_eco_luma.rst).
+Release notes are in [doc/release_notes.rst](doc/release_notes.rst); the grade's records are
+[runs/r11_grade_survey.rst](runs/r11_grade_survey.rst), [runs/r12_grade.rst](runs/r12_grade.rst) and
+[runs/r14_release_1.2.rst](runs/r14_release_1.2.rst).
+
+Release 1.1 (run r10, commit 4e285d8) takes the BT.2020 luma weights, Y = (67R + 174G + 15B + 128) / 256, as
+an ECO on the routed database of release 1.0 ([runs/r10_eco_luma.rst](runs/r10_eco_luma.rst)); the RTL is
+frozen (see the specification, "RTL freeze"), and the 1.1 change to the RTL, model and testbench stands as the
+patches in [eco/](eco/), which make applies to a copy in `build/eco1/tree`.
 
 Release 1.0 (run r09, commit 9d0fd91) is the same block with the weights 54, 183 and 19. Its RTL,
 scripts and configuration are unchanged, and `make signoff` still rebuilds and signs it off; its figures differ
@@ -28,40 +39,51 @@ the commit that records that run:
 
 | release | signed-off run | run made at commit | recorded by commit |
 |---|---|---|---|
+| 1.2 | r14 | e865b5b | @REC@ |
 | 1.1 | r10 | 4e285d8 | 082abe5 |
 | 1.0 | r09 | 9d0fd91 | 7131461 |
 
 ## Targets
 
-Release 1.1, run r10, commit 4e285d8:
+Release 1.2, run r14, commit e865b5b, beside release 1.1, run r10, commit 4e285d8. Where the two limits are
+the same, one is given.
 
-| target | limit | measured |
-|---|---|---|
-| compute clock at SS, 5% OCV, setup | 941 ps, slack >= 0 | +22.8 ps (func), +4,745.8 ps (shift) |
-| hold at FF | slack >= 0 | +7.4 ps (func), +7.4 ps (shift) |
-| throughput | >= 1.06 Gpixel/s | 1.0623 (bench `workload`) |
-| latency | <= 24 cycles | 18 (bench `workload`) |
-| cells | about 50,000 at the chosen taps | 48,871 synthesized from the patched RTL; 52,791 placed logic cells, 56,291 with tap and end cells |
-| ECO | goals of its own: added <= 240, removed <= 143, nets rerouted <= 490 | 159 added, 143 removed, 0 moved or resized, 489 nets rerouted, 0 router violations |
-| scan | 16 balanced chains | 16 chains of 646 to 647 flops, shifted in simulation |
-| clock insertion delay at SS | <= 350 ps | 252.2 ps |
-| clock skew at SS | <= 80 ps | 35.9 ps |
-| SLVT share | <= 28% of cells | 0% |
-| gated flops | >= 92% | 98.9% |
-| half-load, idle power | <= 60%, <= 15% of full | 53.8%, 6.0% of 18.96 mW (routed, extracted, TT) |
-| outline | 1.6:1 at 52% | 203.04 x 126.90 um die (25,766 um2), 51.9% at the floorplan |
-| pin sides | pixels in west, out east, ring and scan north | met, the same pins as 1.0 |
-| layers | signals M1-M7, power M8-M9 | signals M2-M7; M9 straps, M8 over the SRAMs and in the ring |
-| static IR drop | <= 2.5% per rail | VDD 1.44%, VSS 1.21% |
-| DRC, LVS | no class beyond a stock block's | pass |
+| target | limit | 1.1 (r10) | 1.2 (r14) |
+|---|---|---|---|
+| compute clock at SS, 5% OCV, setup | 1.1: 941 ps, 1.2: 820 ps; slack >= 0 | +22.8 ps (func), +4,745.8 ps (shift) | +57.9 ps (func), +4,703.8 ps (shift) |
+| hold at FF | slack >= 0 | +7.4 ps (func), +7.4 ps (shift) | +6.8 ps (func), +6.8 ps (shift) |
+| throughput | 1.1: >= 1.06, 1.2: >= 1.215 Gpixel/s | 1.0623 (bench `workload`) | 1.219 (bench `workload` at 820 ps) |
+| latency | <= 24 cycles | 18 | 18 |
+| cells | about 50,000 at the chosen taps | 48,871 synthesized; 52,791 placed | 50,103 synthesized; 55,867 placed |
+| tree target (1.2) | mean clock arrival within 5 ps of 1.1's at SS, TT, FF | 231.6 ps (sign-off, SS) | 234.3 ps (sign-off, SS); own check SS 235.2, TT 173.3, FF 138.7 ps |
+| ECO (1.1) | added <= 240, removed <= 143, nets rerouted <= 490 | 159, 143, 489; 0 moved or resized | n/a (own layout) |
+| scan | 16 balanced chains | 16 chains of 646 to 647 flops, shifted | 16 chains, shifted in simulation |
+| clock insertion delay at SS | <= 350 ps | 252.2 ps | 250.3 ps |
+| clock skew at SS | <= 80 ps | 35.9 ps | 30.6 ps |
+| SLVT share | <= 28% of cells | 0% | 0% (budget of 11,000 cells by unit unspent) |
+| gated flops | >= 92% | 98.9% | 98.9% |
+| half-load, idle power | <= 60%, <= 15% of full | 53.8%, 6.0% of 18.96 mW | 53.6%, 5.7% of 22.86 mW (at 820 ps) |
+| outline | 1.6:1 at 52% | 203.04 x 126.90 um die (25,766 um2) | the same die; 52.6% at the floorplan |
+| pins | pixels in west, out east, ring and scan north | the same pins as 1.0 | the same pins and pin order as 1.1 (sign-off `frozen`) |
+| layers | signals M1-M7, power M8-M9 | signals M2-M7; M9 straps, M8 over the SRAMs and in the ring | the same |
+| static IR drop | <= 2.5% per rail | VDD 1.44%, VSS 1.21% | VDD 1.60%, VSS 1.48% |
+| DRC, LVS | no class beyond a stock block's | pass | pass |
 
-Clock insertion delay and skew are the project's own check at SS over every flop, latch and SRAM clock pin; the
-sign-off command's own figures are 231.6 ps of latency and 30.5 ps of skew. The power-ratio report of 1.1 is
-[runs/power_ratios_1.1.txt](runs/power_ratios_1.1.txt) (1.0: [runs/power_ratios.txt](runs/power_ratios.txt)),
-and the sign-off excerpts are [runs/signoff_1.1.txt](runs/signoff_1.1.txt) and
-[runs/signoff_final.txt](runs/signoff_final.txt) (1.0). The hand-off views of 1.1 (LEF abstract, Liberty at SS,
-TT and FF, shift-mode Liberty at SS and FF) are in [views/1.1/](views/1.1/), those of 1.0 in [views/](views/),
-and the integration notes in [doc/integration.rst](doc/integration.rst).
+Clock insertion delay and skew are the project's own check at SS over every flop, latch and SRAM clock pin;
+the sign-off command's own figures are 231.6 ps of latency and 30.5 ps of skew for 1.1 and 234.3 ps and
+26.0 ps for 1.2. The power-ratio reports are [runs/power_ratios_1.2.txt](runs/power_ratios_1.2.txt),
+[runs/power_ratios_1.1.txt](runs/power_ratios_1.1.txt) and [runs/power_ratios.txt](runs/power_ratios.txt) (1.0),
+and the sign-off excerpts [runs/signoff_1.2.txt](runs/signoff_1.2.txt), [runs/signoff_1.1.txt](runs/signoff_1.1.txt)
+and [runs/signoff_final.txt](runs/signoff_final.txt) (1.0). The hand-off views of 1.2 and 1.1 (LEF abstract,
+Liberty at SS, TT and FF, shift-mode Liberty at SS and FF) are in [views/1.2/](views/1.2/) and
+[views/1.1/](views/1.1/), those of 1.0 in [views/](views/), and the integration notes in
+[doc/integration.rst](doc/integration.rst).
+
+Open: the output ports of 1.2 keep at least 42.5 ps of hold at FF against the budget, but up to 13.2 ps less
+than 1.1's; the 1.2 timing models' port arcs differ from 1.1's, so a parent built for 1.1 is to be timed again
+with them; the sampled DRC has covered 198 of 273 windows of the 1.1 layout and 137 of the 1.2 layout
+([runs/drc_draws.rst](runs/drc_draws.rst)), none of the windows under the SRAMs at the south edge in full; the
+SRAM figures are estimates; the Liberty models carry no OCV derates; the parent check does not run at TT.
 
 Runs and their records are in [runs/](runs/runs.rst), the design review in
 [doc/design_review.rst](doc/design_review.rst), and the verification plan in
@@ -80,9 +102,13 @@ The test command, which CI runs through `.ci/run`, is
 It runs the bench, coverage and mutants under `signoff`, the flow through detailed placement with the floorplan,
 scan-shift, reset and share checks, the equivalence proof of the placed netlist, and the early sign-off of the
 placed design; then, for release 1.1, the patched bench on the patched RTL under the ECO configuration and the
-luma run that must fail on the 1.0 RTL. `make final` builds the routed database and GDS in `build/`, `make views` the hand-off views, and
-`make signoff` rebuilds everything, runs the whole sign-off, the project's own checks and `make reports` (cell
-breakdown and worst paths). Each layout stage saves its database and runs again only when the content of its
-inputs changes; `make eco` repeats the timing repair on the routed layout alone. `make eco1` builds the 1.1
-database from the final database of 1.0, `make eco1-views` its views and `make eco1-checks` the project's own
-checks on it.
+luma run that must fail on the 1.0 RTL; and, for release 1.2, the lock check of its configuration and the early
+sign-off of its synthesized netlist. `make final` builds the routed database and GDS in `build/`, `make views`
+the hand-off views, and `make signoff` rebuilds all three releases, runs their three sign-offs side by side,
+the project's own checks of each and the reports (cell breakdown and worst paths). Each layout stage saves its
+database and runs again only when the content of its inputs changes; `make eco` repeats the timing repair on
+the routed layout alone. `make eco1` builds the 1.1 database from the final database of 1.0, `make eco1-views`
+its views and `make eco1-checks` the project's own checks on it. `make grade` builds release 1.2 in its copy,
+`make grade-views`, `make grade-checks` and `make grade-latency` its views, own checks and tree target,
+`make grade-survey` the 820 ps timing of the 1.1 database, and `make drc-draws` further draws of the sampled
+DRC (`DRC_CONFIG`, `DRC_SEEDS`).
