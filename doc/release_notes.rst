@@ -14,7 +14,7 @@ and by the commit that records that run.
    * - 1.2
      - r14
      - e865b5b
-     - @REC@
+     - 4cacdfb
    * - 1.1
      - r10
      - 4e285d8

@@ -39,7 +39,7 @@ the commit that records that run:
 
 | release | signed-off run | run made at commit | recorded by commit |
 |---|---|---|---|
-| 1.2 | r14 | e865b5b | @REC@ |
+| 1.2 | r14 | e865b5b | 4cacdfb |
 | 1.1 | r10 | 4e285d8 | 082abe5 |
 | 1.0 | r09 | 9d0fd91 | 7131461 |
 
