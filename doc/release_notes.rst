@@ -36,13 +36,11 @@ limits (``signoff/shale_blc_1220.limits.toml``) are the locked ones with the per
 bounds at 0.820 ns and the throughput goal at 1.215 Gpixel/s. Releases 1.0 and 1.1 build and sign off as
 before: ``make signoff`` rebuilds the byte-identical 1.0 layout, the 1.1 ECO on it, and the grade.
 
-Release 1.2 is signed off by run r14, one ``make signoff`` in a clean clone of commit e865b5b: its
-configuration gave SIGNOFF PASS, and its own checks passed in the same call. Run r13 (commit 94c8699) gave
-the same verdict on the same layout, with SIGNOFF PASS for all three configurations in one call. In r14 the
-1.1 sign-off was stopped by the out-of-memory killer; run alone in r14's build it had passed 26 checks with
-none failed when this was written, with five still running; one call that
-passes all three sign-offs and every own check together is still to be run (run record *r14: releases 1.0,
-1.1 and 1.2 in one call*).
+Release 1.2 is signed off by run r14, one ``make signoff`` in a clean clone of commit e865b5b: its configuration
+gave SIGNOFF PASS, and its own checks passed in the same call. Run r13 (commit 94c8699) gave the same verdict on
+the same layout, with SIGNOFF PASS for all three configurations in one call. In r14 the 1.1 sign-off was stopped
+by the out-of-memory killer; run alone in r14's build it gave SIGNOFF PASS; one call that passes all three sign-
+offs and every own check together is still to be run (run record *r14: releases 1.0, 1.1 and 1.2 in one call*).
 
 Main figures
 ~~~~~~~~~~~~

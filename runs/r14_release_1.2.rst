@@ -11,10 +11,9 @@ The sign-off of release 1.1 in r14 did not finish: the kernel's out-of-memory ki
 minutes in (11.4 GB resident), while a CI run of ``make ci`` and a sampled DRC draw ran on the machine beside
 the call, and it left no report. The 1.0 and 1.2 sign-offs and everything after them ran to the end. The 1.1
 sign-off was then run alone in the same clone and build folder (``signoff run signoff/shale_blc_eco1.toml -j
-4``): when this record was written, it had passed 26 checks (among them slack, frozen, equiv, lvs, power, ir and
-bench) with none failed, and drc, gatesim, mutants, goals and record were still running, so its verdict is not
-yet known. A sign-off run holds up to about 11 GB here (the stopped one 11.4 GB), so the three side by side take
-most of the machine's 47 GB, and nothing else should run beside ``make signoff``.
+4``): SIGNOFF PASS, 31 checks, with the goals and the recorded figures of r10 (66 minutes on four cores). A
+sign-off run holds up to about 11 GB here (the stopped one 11.4 GB), so the three side by side take most of the
+machine's 47 GB, and nothing else should run beside ``make signoff``.
 
 Run r13, the same call at commit 94c8699, built the same three layouts and gave SIGNOFF PASS for all three
 configurations in one call, but the own checks of release 1.2 stopped at once: the checks of 1.1 and 1.2 both
@@ -23,8 +22,8 @@ walk the stamps of the 1.0 build, and two of them wrote ``build/stamps/eco.sha.n
 r13 was stopped.
 
 So no single call has yet given SIGNOFF PASS for the three configurations together with every own check: r13
-gave the three verdicts, r14 the own checks and the 1.0 and 1.2 verdicts, and the 1.1 verdict on r14's build
-awaits the separate run.
+gave the three verdicts, r14 the own checks and the 1.0 and 1.2 verdicts, and the separate run the 1.1
+verdict on r14's build.
 
 Layouts
 -------
@@ -48,7 +47,7 @@ Verdicts
      - +43.2 / +4,745.4
      - +7.4
    * - ``signoff/shale_blc_eco1.toml`` (1.1)
-     - stopped in the call (out of memory); run alone in the same build: 26 checks passed, none failed; drc, gatesim, mutants, goals and record still running when this record was written
+     - stopped in the call (out of memory); run alone in the same build: PASS, 31 checks
      - +22.8 / +4,745.8
      - +7.4
    * - ``signoff/shale_blc_1220.toml`` (1.2)

@@ -16,13 +16,12 @@ This is release 1.2, a speed grade of release 1.1 at 820 ps (1.22 GHz) for a 165
 in r14. In the same calls, releases 1.0 and 1.1 were rebuilt byte for byte and signed off again: r13 gave SIGNOFF
 PASS for all three configurations in one call (its 1.2 own checks then hit a race between the parallel checks,
 fixed in e865b5b); in r14 the 1.1 sign-off was stopped by the out-of-memory killer while a CI run shared the
-machine; run alone in r14's build, it had passed 26 checks with none failed when this was written, with five still
-running. One call that passes all three sign-offs and every own check together is still to be run
-([runs/r14_release_1.2.rst](runs/r14_release_1.2.rst)). The grade's changes to the constraints and the design
-description stand as the patch in [grade/](grade/), applied after those of [eco/](eco/). The SRAMs have only a
-typical timing view, so every figure that rests on them (their paths, power and the IR drop) is an estimate.
-Release notes are in [doc/release_notes.rst](doc/release_notes.rst); the grade's records are
-[runs/r11_grade_survey.rst](runs/r11_grade_survey.rst), [runs/r12_grade.rst](runs/r12_grade.rst) and
+machine; run alone in r14's build, it gave SIGNOFF PASS. One call that passes all three sign-offs and every own
+check together is still to be run ([runs/r14_release_1.2.rst](runs/r14_release_1.2.rst)). The grade's changes to
+the constraints and the design description stand as the patch in [grade/](grade/), applied after those of
+[eco/](eco/). The SRAMs have only a typical timing view, so every figure that rests on them (their paths, power
+and the IR drop) is an estimate. Release notes are in [doc/release_notes.rst](doc/release_notes.rst); the grade's
+records are [runs/r11_grade_survey.rst](runs/r11_grade_survey.rst), [runs/r12_grade.rst](runs/r12_grade.rst) and
 [runs/r14_release_1.2.rst](runs/r14_release_1.2.rst).
 
 Release 1.1 (run r10, commit 4e285d8) takes the BT.2020 luma weights, Y = (67R + 174G + 15B + 128) / 256, as
