@@ -128,26 +128,37 @@ check-latency: build/final.odb build/final.spef flow/check_latency.tcl
 	@grep -E '^check_latency: .* FAIL' build/logs/check_latency_bad.log
 
 # the three releases in one call: release 1.0 from the RTL to GDS and its views, release 1.1 as the
-# ECO on its final database, release 1.2 from its own synthesis to GDS and its views; then the three
-# sign-off runs side by side, the reports, and the project's own checks of all three side by side
+# ECO on its final database, release 1.2 from its own synthesis to GDS and its views; then the sign-off
+# runs, the reports, the further checks of 1.1 and 1.2, and the project's own checks of all three.
+# A sign-off run holds 12 to 16 GB here, and three side by side outgrew the machine's 47 GB in their
+# first minutes (run r15: the out-of-memory killer stopped one). So the sign-offs of 1.0 and 1.1 run
+# side by side on seven cores each, and then that of 1.2 on five cores beside the reports and the own
+# checks, which read no sign-off result (two jobs of two threads for each release's checks).
 OWN_CHECKS = check-floorplan check-clock reset-x scan-shift gated-share slvt-share power-ratios
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 7
+SIGNOFF_1_2_JOBS ?= 5
 CHECK_JOBS ?= 2
 CHECK_THREADS ?= 2
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 checks-1.0 checks-1.1 checks-1.2
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-own checks-1.0 checks-1.1 checks-1.2
 signoff: build/final.gds views runs/layout.png eco1-design eco1-views eco1-image grade-design grade-views grade-image
-	rm -f build/signoff.failed build/eco1/signoff.failed build/grade/signoff.failed
-	$(MAKE) --no-print-directory -j 3 signoff-1.0 signoff-1.1 signoff-1.2
+	rm -f build/signoff.failed build/eco1/signoff.failed build/grade/signoff.failed build/own_checks.failed
+	$(MAKE) --no-print-directory -j 2 signoff-1.0 signoff-1.1
+	$(MAKE) --no-print-directory -j 2 signoff-1.2 signoff-own
+	@if [ -e build/signoff.failed ]; then echo "make signoff: the sign-off run of release 1.0 failed"; exit 1; fi
+	@if [ -e build/eco1/signoff.failed ]; then echo "make signoff: the sign-off run of release 1.1 failed"; exit 1; fi
+	@if [ -e build/grade/signoff.failed ]; then echo "make signoff: the sign-off run of release 1.2 failed"; exit 1; fi
+	@if [ -e build/own_checks.failed ]; then echo "make signoff: an own check failed (see above)"; exit 1; fi
+
+# the reports, the further checks of 1.1 and 1.2, and the own checks of the three releases side by
+# side; a failure is written down and the rest still runs
+signoff-own:
 	$(MAKE) --no-print-directory reports || touch build/signoff.failed
 	$(MAKE) --no-print-directory -k eco1-reports eco1-equivalence eco1-except-check eco1-bench-luma eco1-bench-case \
 		eco1-views-check || touch build/eco1/signoff.failed
 	$(MAKE) --no-print-directory -k grade-reports grade-equivalence grade-views-check grade-survey \
 		|| touch build/grade/signoff.failed
-	$(MAKE) --no-print-directory -k -j 3 checks-1.0 checks-1.1 checks-1.2
-	@if [ -e build/signoff.failed ]; then echo "make signoff: the sign-off run of release 1.0 failed"; exit 1; fi
-	@if [ -e build/eco1/signoff.failed ]; then echo "make signoff: the sign-off run of release 1.1 failed"; exit 1; fi
-	@if [ -e build/grade/signoff.failed ]; then echo "make signoff: the sign-off run of release 1.2 failed"; exit 1; fi
+	$(MAKE) --no-print-directory -k -j 3 checks-1.0 checks-1.1 checks-1.2 || touch build/own_checks.failed
 
 signoff-1.0:
 	signoff run signoff/shale_blc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/signoff.failed
@@ -157,7 +168,7 @@ signoff-1.1:
 
 signoff-1.2:
 	@mkdir -p build/grade
-	signoff run signoff/shale_blc_1220.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/grade/signoff.failed
+	signoff run signoff/shale_blc_1220.toml -j $(SIGNOFF_1_2_JOBS) $(SIGNOFF_ARGS) || touch build/grade/signoff.failed
 
 checks-1.0:
 	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) SIM_THREADS=$(CHECK_THREADS) CHECK_STAGE=final $(OWN_CHECKS)

@@ -451,6 +451,13 @@ on the SRAMs). In functional mode every path between ``clk`` and ``ring_clk`` is
 hold check. At r07 the block met its constraints with 43.2 ps of setup slack at SS and 7.4 ps of hold slack
 at FF.
 
+The block has not been timed flat inside a parent. Its hold slack at FF inside the block is small: 7.4 ps in
+releases 1.0 and 1.1 and 6.8 ps in release 1.2, by the sign-off. A parent that times the block flat, with the
+block's parasitics read under the parent's corners, clocks and derates, times the same paths with other
+inputs, so those paths may read a few picoseconds worse there than in the block's own sign-off. This is a
+weakness found by reasoning, not a measured figure: a parent that times flat should compare the block's
+hold paths at FF with the block's sign-off before it repairs any of them.
+
 Constraints for the parent
 --------------------------
 
@@ -634,5 +641,6 @@ Not run or not checked at r07, nor for release 1.1:
   static)
 * the DRC of the die's other 218 windows (the deck ran on 55 of 273)
 * a parent check at TT
+* timing of the block flat inside a parent (see `Port budgets`_ on its hold slack at FF)
 * a parent with a real clock tree, supply straps and real neighbours (the routing trial has signal pins only)
 * scan capture timing, which no constraint covers (only shift is timed)

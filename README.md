@@ -82,7 +82,9 @@ Open: the output ports of 1.2 keep at least 42.5 ps of hold at FF against the bu
 than 1.1's; the 1.2 timing models' port arcs differ from 1.1's, so a parent built for 1.1 is to be timed again
 with them; the sampled DRC has covered 198 of 273 windows of the 1.1 layout and 137 of the 1.2 layout
 ([runs/drc_draws.rst](runs/drc_draws.rst)), none of the windows under the SRAMs at the south edge in full; the
-SRAM figures are estimates; the Liberty models carry no OCV derates; the parent check does not run at TT.
+SRAM figures are estimates; the Liberty models carry no OCV derates; the parent check does not run at TT;
+the block has not been timed flat inside a parent, where its small hold slack at FF (7.4 ps, 1.2: 6.8 ps) may
+read worse ([doc/integration.rst](doc/integration.rst), Port budgets).
 
 Runs and their records are in [runs/](runs/runs.rst), the design review in
 [doc/design_review.rst](doc/design_review.rst), and the verification plan in
@@ -103,8 +105,9 @@ scan-shift, reset and share checks, the equivalence proof of the placed netlist,
 placed design; then, for release 1.1, the patched bench on the patched RTL under the ECO configuration and the
 luma run that must fail on the 1.0 RTL; and, for release 1.2, the lock check of its configuration and the early
 sign-off of its synthesized netlist. `make final` builds the routed database and GDS in `build/`, `make views`
-the hand-off views, and `make signoff` rebuilds all three releases, runs their three sign-offs side by side,
-the project's own checks of each and the reports (cell breakdown and worst paths). Each layout stage saves its
+the hand-off views, and `make signoff` rebuilds all three releases, runs the sign-offs of 1.0 and 1.1 side by side and
+then that of 1.2 beside the project's own checks of all three and the reports (cell breakdown and worst paths);
+three sign-offs side by side need more than the machine's 47 GB of memory. Each layout stage saves its
 database and runs again only when the content of its inputs changes; `make eco` repeats the timing repair on
 the routed layout alone. `make eco1` builds the 1.1 database from the final database of 1.0, `make eco1-views`
 its views and `make eco1-checks` the project's own checks on it. `make grade` builds release 1.2 in its copy,
