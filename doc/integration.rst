@@ -31,7 +31,7 @@ Release 1.2
 Release 1.2 is the speed grade of release 1.1 at 1.22 GHz: the same function with ``clk`` at 820 ps, built
 from its own synthesis to GDS (:doc:`specification`, Speed grade at 1.22 GHz; run record *r12: release 1.2,
 the speed grade at 820 ps*). It is a drop-in for release 1.1. The figures of this section come from run r14,
-the signed-off run of release 1.2.
+and run r16, the signed-off run of release 1.2, gave the same layout and figures.
 
 * Abstract: ``views/1.2/shale_blc.lef`` equals the 1.1 abstract byte for byte (``make grade-views-check``
   compares them): outline, pins, pin order, layers, keep-outs and supply straps are the same. The grade uses no

@@ -12,9 +12,9 @@ and by the commit that records that run.
      - run made at commit
      - recorded by commit
    * - 1.2
-     - r14
-     - e865b5b
-     - 4cacdfb
+     - r16
+     - ea80760
+     - see below
    * - 1.1
      - r10
      - 4e285d8
@@ -36,11 +36,12 @@ limits (``signoff/shale_blc_1220.limits.toml``) are the locked ones with the per
 bounds at 0.820 ns and the throughput goal at 1.215 Gpixel/s. Releases 1.0 and 1.1 build and sign off as
 before: ``make signoff`` rebuilds the byte-identical 1.0 layout, the 1.1 ECO on it, and the grade.
 
-Release 1.2 is signed off by run r14, one ``make signoff`` in a clean clone of commit e865b5b: its configuration
-gave SIGNOFF PASS, and its own checks passed in the same call. Run r13 (commit 94c8699) gave the same verdict on
-the same layout, with SIGNOFF PASS for all three configurations in one call. In r14 the 1.1 sign-off was stopped
-by the out-of-memory killer; run alone in r14's build it gave SIGNOFF PASS; one call that passes all three sign-
-offs and every own check together is still to be run (run record *r14: releases 1.0, 1.1 and 1.2 in one call*).
+Release 1.2 is signed off by run r16, one ``make signoff`` in a clean clone of commit ea80760: its configuration
+gave SIGNOFF PASS, the configurations of releases 1.0 and 1.1 gave SIGNOFF PASS in the same call, and every own
+check of the three releases passed (run record *r15 and r16: the three releases signed off in one call*). The
+layout and figures are those of runs r13 and r14 (commits 94c8699 and e865b5b), which gave SIGNOFF PASS for
+release 1.2 on the same layout. Run r15 lost the 1.0 sign-off to the machine's memory with three sign-offs side
+by side; ``make signoff`` now runs the 1.2 sign-off after the other two, beside the own checks.
 
 Main figures
 ~~~~~~~~~~~~
@@ -85,7 +86,9 @@ Open items
 The open items of 1.1 stay open. The output ports' hold slack at FF is not held to 1.1's (up to 13.2 ps less
 on ``m_axis_tdata``, still at least 42.5 ps against the budget). The common trunk serves the tree target and
 gains no setup; a shorter tree under a longer shared trunk was not tried. The sampled DRC has not covered
-every window of either layout (run record *DRC draws on releases 1.1 and 1.2*).
+every window of either layout (run record *DRC draws on releases 1.1 and 1.2*). The block has not been timed
+flat inside a parent, where its hold slack at FF inside the block (6.8 ps) may read worse (:doc:`integration`,
+Port budgets).
 
 Release 1.1
 -----------

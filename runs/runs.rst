@@ -217,3 +217,32 @@ areas are those of the floorplan (the core is the die less the 1.08 um supply ri
      - 25,058
      - 25,766
      - :doc:`r14_release_1.2`
+   * - r15
+     - d1da097
+     - releases 1.0, 1.1 and 1.2: make signoff from a clean clone, alone on the machine; SIGNOFF PASS for 1.1
+       and 1.2, the 1.0 sign-off stopped by the out-of-memory killer with three sign-offs side by side; run
+       stopped
+     - +57.9 (1.2)
+     - 0
+     - +6.8 (1.2, FF)
+     - 0
+     - 0
+     - 9,106 (1.2)
+     - 4,799
+     - 25,058
+     - 25,766
+     - :doc:`r16_release_1.2`
+   * - r16
+     - ea80760
+     - releases 1.0, 1.1 and 1.2: make signoff from a clean clone, two sign-offs side by side and the third
+       beside the own checks; SIGNOFF PASS for all three and every own check passed, 109.5 min
+     - +57.9 (1.2)
+     - 0
+     - +6.8 (1.2, FF)
+     - 0
+     - 0
+     - 9,106 (1.2)
+     - 4,799
+     - 25,058
+     - 25,766
+     - :doc:`r16_release_1.2`

@@ -11,18 +11,16 @@ design is specified in [doc/specification.rst](doc/specification.rst), its ports
 
 This is release 1.2, a speed grade of release 1.1 at 820 ps (1.22 GHz) for a 165 Hz panel: the function of release
 1.1, pin for pin a drop-in for it, built from its own synthesis to GDS in `build/grade/tree`. Release 1.2 is
-**signed off**: `signoff/shale_blc_1220.toml` gave SIGNOFF PASS in two clean runs of `make signoff`, run r13
-(commit 94c8699) and run r14 (commit e865b5b), on the same layout with the same figures, and its own checks passed
-in r14. In the same calls, releases 1.0 and 1.1 were rebuilt byte for byte and signed off again: r13 gave SIGNOFF
-PASS for all three configurations in one call (its 1.2 own checks then hit a race between the parallel checks,
-fixed in e865b5b); in r14 the 1.1 sign-off was stopped by the out-of-memory killer while a CI run shared the
-machine; run alone in r14's build, it gave SIGNOFF PASS. One call that passes all three sign-offs and every own
-check together is still to be run ([runs/r14_release_1.2.rst](runs/r14_release_1.2.rst)). The grade's changes to
+**signed off** by run r16, one `make signoff` in a clean clone of commit ea80760: it gave SIGNOFF PASS for
+`signoff/shale_blc_1220.toml`, and, in the same call, for releases 1.0 and 1.1, rebuilt byte for byte, and every
+own check of the three releases passed ([runs/r16_release_1.2.rst](runs/r16_release_1.2.rst)). Its layout and
+figures are those of runs r13 and r14; run r15 showed that three sign-offs side by side outgrow the machine's
+memory, so the third now runs beside the own checks. The grade's changes to
 the constraints and the design description stand as the patch in [grade/](grade/), applied after those of
 [eco/](eco/). The SRAMs have only a typical timing view, so every figure that rests on them (their paths, power
 and the IR drop) is an estimate. Release notes are in [doc/release_notes.rst](doc/release_notes.rst); the grade's
-records are [runs/r11_grade_survey.rst](runs/r11_grade_survey.rst), [runs/r12_grade.rst](runs/r12_grade.rst) and
-[runs/r14_release_1.2.rst](runs/r14_release_1.2.rst).
+records are [runs/r11_grade_survey.rst](runs/r11_grade_survey.rst), [runs/r12_grade.rst](runs/r12_grade.rst),
+[runs/r14_release_1.2.rst](runs/r14_release_1.2.rst) and [runs/r16_release_1.2.rst](runs/r16_release_1.2.rst).
 
 Release 1.1 (run r10, commit 4e285d8) takes the BT.2020 luma weights, Y = (67R + 174G + 15B + 128) / 256, as
 an ECO on the routed database of release 1.0 ([runs/r10_eco_luma.rst](runs/r10_eco_luma.rst)); the RTL is
@@ -38,16 +36,16 @@ the commit that records that run:
 
 | release | signed-off run | run made at commit | recorded by commit |
 |---|---|---|---|
-| 1.2 | r14 | e865b5b | 4cacdfb |
+| 1.2 | r16 | ea80760 | see below |
 | 1.1 | r10 | 4e285d8 | 082abe5 |
 | 1.0 | r09 | 9d0fd91 | 7131461 |
 
 ## Targets
 
-Release 1.2, run r14, commit e865b5b, beside release 1.1, run r10, commit 4e285d8. Where the two limits are
-the same, one is given.
+Release 1.2, run r16, commit ea80760 (the figures of r14, on the same layout), beside release 1.1, run r10,
+commit 4e285d8. Where the two limits are the same, one is given.
 
-| target | limit | 1.1 (r10) | 1.2 (r14) |
+| target | limit | 1.1 (r10) | 1.2 (r16) |
 |---|---|---|---|
 | compute clock at SS, 5% OCV, setup | 1.1: 941 ps, 1.2: 820 ps; slack >= 0 | +22.8 ps (func), +4,745.8 ps (shift) | +57.9 ps (func), +4,703.8 ps (shift) |
 | hold at FF | slack >= 0 | +7.4 ps (func), +7.4 ps (shift) | +6.8 ps (func), +6.8 ps (shift) |
