@@ -14,7 +14,7 @@ and by the commit that records that run.
    * - 1.2
      - r16
      - ea80760
-     - see below
+     - aab54b0
    * - 1.1
      - r10
      - 4e285d8

@@ -36,7 +36,7 @@ the commit that records that run:
 
 | release | signed-off run | run made at commit | recorded by commit |
 |---|---|---|---|
-| 1.2 | r16 | ea80760 | see below |
+| 1.2 | r16 | ea80760 | aab54b0 |
 | 1.1 | r10 | 4e285d8 | 082abe5 |
 | 1.0 | r09 | 9d0fd91 | 7131461 |
 
