@@ -51,10 +51,12 @@ the check judges.
 Release 1.2
 -----------
 
-The layout is r14's, the same final DEF as trial r12h and run r13. The default draw is r14's own sign-off; r12h
-and r13 drew the same 55 windows and found the same 145,625 stock markers. Seeds 1, 2 and 3 ran, on three cores
-each, in a clone of commit f819883 (whose release 1.2 layout is the same) with a copy of trial h's final DEF and
-GDS, while other work shared the machine.
+The layout is that of runs r14 and r16 (the same final DEF as trial r12h and run r13). The default draw is r16's
+own sign-off; r12h, r13 and r14 drew the same 55 windows and found the same 145,625 stock markers. Seeds 1, 2
+and 3 ran on three cores each in a clone of commit f819883 (whose release 1.2 layout is the same) with a copy of
+trial h's final DEF and GDS, while other work shared the machine. Seeds 4 to 15 ran after r16, with ``make
+drc-draws DRC_CONFIG=signoff/shale_blc_1220.toml`` in r16's clone (commit ea80760) and build folder, so they
+read the signed-off GDS: three draws side by side on five cores each, 11 to 12 minutes a draw.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +66,7 @@ GDS, while other work shared the machine.
      - windows covered
      - judged markers
      - stock markers (not judged)
-   * - r14 (default)
+   * - r16 (default)
      - 55
      - 55
      - 0
@@ -74,10 +76,18 @@ GDS, while other work shared the machine.
      - 137
      - 0
      - 145,920 to 153,230
+   * - seeds 4 to 9
+     - 12, 10, 7, 7, 7, 9
+     - 189
+     - 0
+     - 143,209 to 151,910
+   * - seeds 10 to 15
+     - 4, 0, 2, 1, 4, 0
+     - 200
+     - 0
+     - 143,135 to 154,000
 
-Four draws covered 137 of the 273 windows; 136 were never drawn, 75 of them in rows 0 to 3. Fewer draws ran
-on release 1.2 than on 1.1, because its layout was final only late, and the machine's cores went first to the
-sign-off runs.
+Sixteen draws covered 200 of the 273 windows; 73 were never drawn, 61 of them in rows 0 to 3.
 
 Every draw passed: no marker in a judged rule. The stock markers lie in the 18 to 20 rules that the kit's stock
 blocks break too, which the check counts and does not judge; ``runs/drc_windows_1.1.txt`` and
@@ -88,8 +98,8 @@ Why the sample does not close
 -----------------------------
 
 The draws do not take the windows evenly. Of the 75 windows of release 1.1 that no draw took, 57 lie in rows 0
-to 3, the band along the south edge where the eight SRAMs stand as black boxes 28 to 42 um tall with only their
-pins drawn; the rest are at the west, east and north edges. Each new draw added fewer windows than the one before
-(the last, seed 15, none), so more draws of the same kind would not reach every window in the time of a
-session. The windows under the SRAMs hold little but the SRAMs' pins, the pin channels and the M8 straps over them;
+to 3 (release 1.2: 61 of 73), the band along the south edge where the eight SRAMs stand as black boxes 28 to
+42 um tall with only their pins drawn; the rest are at the west, east and north edges. The later draws added
+few windows or none (seed 15 none, on either release; on 1.2 seeds 10 to 15 added 11 together), so more draws
+of the same kind would not reach every window in the time of a session. The windows under the SRAMs hold little but the SRAMs' pins, the pin channels and the M8 straps over them;
 their DRC stays open.

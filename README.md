@@ -78,7 +78,7 @@ Liberty at SS, TT and FF, shift-mode Liberty at SS and FF) are in [views/1.2/](v
 
 Open: the output ports of 1.2 keep at least 42.5 ps of hold at FF against the budget, but up to 13.2 ps less
 than 1.1's; the 1.2 timing models' port arcs differ from 1.1's, so a parent built for 1.1 is to be timed again
-with them; the sampled DRC has covered 198 of 273 windows of the 1.1 layout and 137 of the 1.2 layout
+with them; the sampled DRC has covered 198 of 273 windows of the 1.1 layout and 200 of the 1.2 layout
 ([runs/drc_draws.rst](runs/drc_draws.rst)), none of the windows under the SRAMs at the south edge in full; the
 SRAM figures are estimates; the Liberty models carry no OCV derates; the parent check does not run at TT;
 the block has not been timed flat inside a parent, where its small hold slack at FF (7.4 ps, 1.2: 6.8 ps) may
