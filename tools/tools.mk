@@ -101,3 +101,17 @@ build/eco1/equivalence/pass: build/stamps/eco1_equivalence.sha
 	$(call eco_proof,$(realpath build)/eco1/equivalence,build/eco1/tree/build/final.v,$(ECO_SYNTH)/stages)
 	@test "$$(cat build/eco1/equivalence/status)" = 0 || { echo "eco1: the ECO netlist is not proved equal to the patched RTL"; exit 1; }
 	touch $@
+
+# one proof of a netlist against the RTL of a patched copy, in $(1), with the netlist $(2), the hints of
+# the synthesis run that made it in $(3), the copy's synthesis folder in $(4) and sed edits of the job in $(5);
+# the exit status is left in $(1)/status
+define rtl_proof
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH) ref --top shale_blc $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+		-I $(4)/rtl -o $(1)/in/ref.v $(4)/rtl/*.v > $(1)/ref.log 2>&1 || { cat $(1)/ref.log; exit 1; }
+	python3 tools/drop_port.py $(2) $(1)/in/net.v scan_out
+	cp -r $(realpath $(3)) $(1)/in/stages
+	sed -e "s|@LIBS@|$(subst $(space),'$(comma) ',$(strip $(EQUIV_LIBS)))|" $(5) tools/eqcheck.yaml > $(1)/job.yaml
+	cd $(1) && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > status; }
+	tail -3 $(1)/run.log
+endef
