@@ -13,8 +13,14 @@ PORT_HOLD_FROM ?=
 # mean clk arrival at SS, on the routed wires, that a common trunk at the root of the tree brings the
 # tree to, if set
 CLOCK_TRUNK_TARGET_PS ?=
+# where the trunk's buffers stand: at the root buffer, or at the clk pin
+CLOCK_TRUNK_AT ?= root
+# spare cells after global placement: the mix of a cluster and the grid's covering radius, if set
+SPARE_MIX ?=
+SPARE_RADIUS_UM ?= 12
 export FLOW_HOME VT_LIST SWAP_VT SWAP_VT_BUDGET SWAP_VT_MARGIN_PS SETUP_MARGIN_PS CLOCK_TRUNK_TARGET_PS FLOORPLAN_FROM \
-	PORT_HOLD_FROM
+	PORT_HOLD_FROM SPARE_MIX SPARE_RADIUS_UM CLOCK_TRUNK_AT
+STITCH_FROM = $(if $(SPARE_MIX),spares,global_place)
 
 RTL_SOURCES := $(sort $(wildcard rtl/*.v))
 RTL_INCLUDES := $(sort $(wildcard rtl/*.vh))
@@ -57,7 +63,9 @@ build/stamps/scan.sha: build/pdn.odb $(FLOW_SETUP) flow/scan_swap.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
 build/stamps/global_place.sha: build/scan.odb $(FLOW_SETUP) flow/place.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
-build/stamps/stitch.sha: build/global_place.odb $(FLOW_SETUP) flow/scan_stitch.tcl FORCE
+build/stamps/spares.sha: build/global_place.odb $(FLOW_SETUP) flow/spares.tcl $(SPARE_MIX) FORCE
+	$(call stamp,$(PNR_VERSION) $(SPARE_RADIUS_UM))
+build/stamps/stitch.sha: build/$(STITCH_FROM).odb $(FLOW_SETUP) flow/scan_stitch.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
 build/stamps/placed.sha: build/stitch.odb $(FLOW_SETUP) flow/detail_place.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
@@ -66,11 +74,12 @@ build/stamps/cts.sha: build/placed.odb $(FLOW_SETUP) constraints/shift.sdc flow/
 build/stamps/route.sha: build/cts.odb $(FLOW_SETUP) flow/route.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
 build/stamps/eco.sha: build/route.odb $(FLOW_SETUP) constraints/shift.sdc flow/eco.tcl $(PORT_HOLD_FROM) FORCE
-	$(call stamp,$(PNR_VERSION) $(CLOCK_TRUNK_TARGET_PS))
+	$(call stamp,$(PNR_VERSION) $(CLOCK_TRUNK_TARGET_PS)$(if $(filter-out root,$(CLOCK_TRUNK_AT)), $(CLOCK_TRUNK_AT)))
 build/stamps/final.sha: build/eco.odb $(FLOW_SETUP) flow/finish.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
 
-# clock tree, routing, the timing repair on the routed layout and the final views
+# spare cells, clock tree, routing, the timing repair on the routed layout and the final views
+$(eval $(call layout_stage,spares,spares))
 $(eval $(call layout_stage,cts,cts))
 $(eval $(call layout_stage,route,route))
 $(eval $(call layout_stage,eco,eco))
@@ -247,3 +256,5 @@ include checks/checks.mk
 include flow/views.mk
 include eco/eco1.mk
 include grade/grade.mk
+include spare/spare.mk
+include eco/eco2.mk

@@ -42,7 +42,8 @@ global_route -start_incremental
 
 # a common trunk between the clk pin and the root of the tree, where a tree target is set: every
 # register shares it, so it moves the mean arrival without adding to the unshared clock paths. It is
-# measured on the extracted wires, and its buffers stand at the root buffer, so the new wires are short.
+# measured on the extracted wires, and its buffers stand at the root buffer, so the new wires are short,
+# or at the clk pin.
 if {[info exists ::env(CLOCK_TRUNK_TARGET_PS)] && $::env(CLOCK_TRUNK_TARGET_PS) ne ""} {
     set trunk_target $::env(CLOCK_TRUNK_TARGET_PS)
     set clock_net [[$block findBTerm clk] getNet]
@@ -50,6 +51,15 @@ if {[info exists ::env(CLOCK_TRUNK_TARGET_PS)] && $::env(CLOCK_TRUNK_TARGET_PS) 
     lassign [$root getLocation] root_x root_y
     set dbu [$block getDbUnitsPerMicron]
     set location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+
+    # at the pin, a buffer also takes the wire down to the root off the port's weak driver, so it adds
+    # less than the 13 to 14 ps that one at the root adds
+    if {[info exists ::env(CLOCK_TRUNK_AT)] && $::env(CLOCK_TRUNK_AT) eq "pin"} {
+        set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+        set core_top [[$block getCoreArea] yMax]
+        set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {($core_top - 2 * 270) / double($dbu)}]]
+    }
+
     # a buffer is added while the mean stays short of the target, each of the size that brings the
     # mean nearest to it, and none once the nearest of them would leave the mean further off
     set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}

@@ -1,5 +1,11 @@
 source flow/setup.tcl
-load_design global_place
+
+# the spare flops join the chains where the spare stage has run
+set stitch_from global_place
+if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne ""} {
+    set stitch_from spares
+}
+load_design $stitch_from
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -3,8 +3,8 @@
 # low-Vt swap under a budget of cells by unit; its sign-off, views and own checks run in the copy.
 GRADE_TREE = build/grade/tree
 GRADE_OUT = $(GRADE_TREE)/build
-GRADE_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard grade/*.patch))
-GRADE_COPIED = Makefile design.json rtl model tb constraints checks flow tools tests eco grade
+GRADE_PATCHES = $(ECO_PATCHES) $(sort $(wildcard grade/*.patch))
+GRADE_COPIED = Makefile design.json rtl model tb constraints checks flow tools tests eco grade spare
 GRADE_INPUTS = $(shell find $(GRADE_COPIED) -type f 2>/dev/null | sort)
 GRADE_PINS = build/grade/pins_1.1.tcl
 GRADE_PORT_HOLD = build/grade/port_hold_1.1.txt
