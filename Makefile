@@ -136,30 +136,39 @@ check-latency: build/final.odb build/final.spef flow/check_latency.tcl
 	fi
 	@grep -E '^check_latency: .* FAIL' build/logs/check_latency_bad.log
 
-# the three releases in one call: release 1.0 from the RTL to GDS and its views, release 1.1 as the
-# ECO on its final database, release 1.2 from its own synthesis to GDS and its views; then the sign-off
-# runs, the reports, the further checks of 1.1 and 1.2, and the project's own checks of all three.
-# A sign-off run holds 12 to 16 GB here, and three side by side outgrew the machine's 47 GB in their
-# first minutes (run r15: the out-of-memory killer stopped one). So the sign-offs of 1.0 and 1.1 run
-# side by side on seven cores each, and then that of 1.2 on five cores beside the reports and the own
-# checks, which read no sign-off result (two jobs of two threads for each release's checks).
+# the five releases in one call: release 1.0 from the RTL to GDS and its views, release 1.1 as the ECO
+# on its final database, release 1.2 from its own synthesis to GDS, release 1.3 as 1.2 with spare cells,
+# and release 1.3.1 as the metal-only change on 1.3's final database, each with its views; then the
+# sign-off runs, the reports, the further checks of 1.1 to 1.3.1, and the own checks of all five.
+# A sign-off run holds 12 to 16 GB here, and two side by side reached 39.4 GB of the machine's 47 GB
+# (run r16), so they run two at a time on seven cores each: 1.0 and 1.1, then 1.2 and 1.3, and then
+# 1.3.1 on five cores beside the reports and the own checks, which read no sign-off result (three jobs
+# of two checks of two threads).
 OWN_CHECKS = check-floorplan check-clock reset-x scan-shift gated-share slvt-share power-ratios
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 7
-SIGNOFF_1_2_JOBS ?= 5
+SIGNOFF_LAST_JOBS ?= 5
 CHECK_JOBS ?= 2
 CHECK_THREADS ?= 2
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-own checks-1.0 checks-1.1 checks-1.2
-signoff: build/final.gds views runs/layout.png eco1-design eco1-views eco1-image grade-design grade-views grade-image
-	rm -f build/signoff.failed build/eco1/signoff.failed build/grade/signoff.failed build/own_checks.failed
+SIGNOFF_FAILED = build/signoff.failed build/eco1/signoff.failed build/grade/signoff.failed build/spare/signoff.failed \
+	build/eco2/signoff.failed
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1 signoff-own checks-1.0 checks-1.1 checks-1.2 \
+	checks-1.3 checks-1.3.1
+signoff: build/final.gds views runs/layout.png eco1-design eco1-views eco1-image grade-design grade-views grade-image \
+		spare-design spare-views spare-image eco2-design eco2-views eco2-image
+	rm -f $(SIGNOFF_FAILED) build/own_checks.failed
 	$(MAKE) --no-print-directory -j 2 signoff-1.0 signoff-1.1
-	$(MAKE) --no-print-directory -j 2 signoff-1.2 signoff-own
-	@if [ -e build/signoff.failed ]; then echo "make signoff: the sign-off run of release 1.0 failed"; exit 1; fi
-	@if [ -e build/eco1/signoff.failed ]; then echo "make signoff: the sign-off run of release 1.1 failed"; exit 1; fi
-	@if [ -e build/grade/signoff.failed ]; then echo "make signoff: the sign-off run of release 1.2 failed"; exit 1; fi
-	@if [ -e build/own_checks.failed ]; then echo "make signoff: an own check failed (see above)"; exit 1; fi
+	$(MAKE) --no-print-directory -j 2 signoff-1.2 signoff-1.3
+	$(MAKE) --no-print-directory -j 2 signoff-1.3.1 signoff-own
+	@failed=0; for release in 1.0:build 1.1:build/eco1 1.2:build/grade 1.3:build/spare 1.3.1:build/eco2; do \
+		if [ -e $${release#*:}/signoff.failed ]; then \
+			echo "make signoff: the sign-off run or a further check of release $${release%%:*} failed"; failed=1; \
+		fi; \
+	done; \
+	if [ -e build/own_checks.failed ]; then echo "make signoff: an own check failed (see above)"; failed=1; fi; \
+	exit $$failed
 
-# the reports, the further checks of 1.1 and 1.2, and the own checks of the three releases side by
+# the reports, the further checks of 1.1 to 1.3.1, and the own checks of the five releases side by
 # side; a failure is written down and the rest still runs
 signoff-own:
 	$(MAKE) --no-print-directory reports || touch build/signoff.failed
@@ -167,7 +176,12 @@ signoff-own:
 		eco1-views-check || touch build/eco1/signoff.failed
 	$(MAKE) --no-print-directory -k grade-reports grade-equivalence grade-views-check grade-survey \
 		|| touch build/grade/signoff.failed
-	$(MAKE) --no-print-directory -k -j 3 checks-1.0 checks-1.1 checks-1.2 || touch build/own_checks.failed
+	$(MAKE) --no-print-directory -k spare-reports spare-equivalence spare-views-check spare-population \
+		|| touch build/spare/signoff.failed
+	$(MAKE) --no-print-directory -k eco2-reports eco2-compare eco2-equivalence eco2-views-check eco2-bench-black \
+		eco2-bench-case eco2-masks || touch build/eco2/signoff.failed
+	$(MAKE) --no-print-directory -k -j 3 checks-1.0 checks-1.1 checks-1.2 checks-1.3 checks-1.3.1 \
+		|| touch build/own_checks.failed
 
 signoff-1.0:
 	signoff run signoff/shale_blc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/signoff.failed
@@ -177,7 +191,15 @@ signoff-1.1:
 
 signoff-1.2:
 	@mkdir -p build/grade
-	signoff run signoff/shale_blc_1220.toml -j $(SIGNOFF_1_2_JOBS) $(SIGNOFF_ARGS) || touch build/grade/signoff.failed
+	signoff run signoff/shale_blc_1220.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/grade/signoff.failed
+
+signoff-1.3:
+	@mkdir -p build/spare
+	signoff run signoff/shale_blc_spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/spare/signoff.failed
+
+signoff-1.3.1:
+	@mkdir -p build/eco2
+	signoff run signoff/shale_blc_eco2.toml -j $(SIGNOFF_LAST_JOBS) $(SIGNOFF_ARGS) || touch build/eco2/signoff.failed
 
 checks-1.0:
 	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) SIM_THREADS=$(CHECK_THREADS) CHECK_STAGE=final $(OWN_CHECKS)
@@ -187,6 +209,12 @@ checks-1.1:
 
 checks-1.2:
 	$(MAKE) --no-print-directory grade-checks GRADE_JOBS=$(CHECK_JOBS) CHECK_THREADS=$(CHECK_THREADS)
+
+checks-1.3:
+	$(MAKE) --no-print-directory spare-checks SPARE_JOBS=$(CHECK_JOBS) CHECK_THREADS=$(CHECK_THREADS)
+
+checks-1.3.1:
+	$(MAKE) --no-print-directory eco2-checks ECO2_JOBS=$(CHECK_JOBS) CHECK_THREADS=$(CHECK_THREADS)
 
 # other draws of the sign-off's sampled DRC on a release's final layout, one after another, each with
 # its own seed and folder, and the windows of the die that they covered; a draw without window clips
@@ -233,7 +261,8 @@ check-floorplan: build/placed.def
 
 # continuous integration: the bench under sign-off with coverage and mutants, the flow through
 # placement with its own checks, the proof of the placed netlist and the early sign-off; then the
-# patched bench of release 1.1 on the patched RTL
+# patched bench of release 1.1 on the patched RTL, the locks of 1.2 to 1.3.1, the black-level run of
+# 1.3.1 and its case on the RTL of 1.2, and the early sign-offs of 1.2 and 1.3 on their synthesis
 .PHONY: ci
 ci:
 	signoff run signoff/shale_blc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci
@@ -245,6 +274,10 @@ ci:
 	$(MAKE) grade-design
 	signoff run signoff/shale_blc_1220.toml --only lock -j 8 --out build/grade/signoff_lock
 	$(MAKE) grade-early
+	$(MAKE) spare-design eco2-design eco2-bench-black eco2-bench-case
+	signoff run signoff/shale_blc_spare.toml --only lock -j 8 --out build/spare/signoff_lock
+	signoff run signoff/shale_blc_eco2.toml --only lock -j 8 --out build/eco2/signoff_lock
+	$(MAKE) spare-early
 
 # layout picture of the placed design, reduced for the README
 .PHONY: image-placed

@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, by readers wh
 finding was worked through with a concrete failing case. A second review of the plan added the cases R2-1 to
 R2-5, a reading of the first signed-off layout (r05) the cases R3-1 to R3-6, a reading of release 1.0 the
 cases R4-1 to R4-3, a reading of release 1.1 the cases R5-1 to R5-5, and the review of the speed grade at
-1.22 GHz (:doc:`specification`, Speed grade at 1.22 GHz) the cases G-1 to G-4. The table gives each finding, its fix and the test or run that covers it. Bench runs are named by their
+1.22 GHz (:doc:`specification`, Speed grade at 1.22 GHz) the cases G-1 to G-4, and the review of the spare
+cells and the metal-only change (:doc:`specification`, Spare cells and Black-level pass-through) the cases
+S-1 to S-4. The table gives each finding, its fix and the test or run that covers it. Bench runs are named by their
 ``+test`` argument (see :doc:`verification`).
 
 .. list-table::
@@ -229,3 +231,43 @@ cases R4-1 to R4-3, a reading of release 1.1 the cases R5-1 to R5-5, and the rev
        on the routed wires.
      - Sign-off goal on ``clock_latency_ns``; ``make grade-latency`` at SS, TT and FF; the 1.2 Liberty port
        arcs against 1.1's (:doc:`integration`, Release 1.2)
+   * - S-1
+     - high
+     - The change alters about 25 nets, and the bound on ``nets_rerouted`` counts only those. An incremental
+       route that destroys them and runs the detailed router also moves neighbouring nets and the clock trunks,
+       whatever their wire type or dont_touch, so the figure exceeds the bound and the moved trunks change
+       insertion and skew, which the ``clock_tree`` keep item does not see.
+     - The change's 25 nets are routed alone in a scratch session from the DEF, every other net, the clock
+       nets included, made special with its present shapes; their wiring is spliced into the rewired DEF. The
+       bound is 25, the nets whose pins the change alters, counted in the run record.
+     - 1.3.1 sign-off: ``frozen`` and the ``nets_rerouted`` goal; ``make eco2-compare`` (every other net's
+       wiring equals 1.3's); ``make eco2-masks`` (M1, M8, M9 and V8 unchanged); run record r17
+   * - S-2
+     - medium
+     - Release 1.3 adds about 50 ungated sinks and a new tree, and the only tree goal was the mean at SS. A tree
+       at 232.0 ps at SS and 143.5 ps at FF passes it, yet leaves a parent built for 1.1 with -0.1 ps of hold on
+       the pixel inputs at FF.
+     - The mean clock arrival within 5 ps of 1.1's at SS, TT and FF on both releases, besides the sign-off
+       goal at SS. On 1.3 the trunk stands at the ``clk`` pin, since one at the root buffer left the sign-off's
+       figure at 238.5 ps.
+     - ``make spare-latency`` and the 1.3.1 checks' ``check-latency`` at SS, TT and FF; the sign-off goal on
+       ``clock_latency_ns`` for 1.3 and 1.3.1
+   * - S-3
+     - medium
+     - The 12-bit detect ORed into the select needs seven gates in three levels, about 100 to 125 ps with wire.
+       Added after the select's last register it lands in the multiply stage, whose select fans out to every
+       partial-product row, and misses by about 80 ps; registering only the detect adds a register that the RTL
+       lacks, so equivalence fails.
+     - The detect, ORed with the select of the stage before, drives the D input of the select's register in the
+       divider's last stage; the RTL patch has the same form. The path has 525.3 ps of setup slack at SS in the
+       layout tool (665.1 before).
+     - 1.3.1 sign-off (setup at SS, ``equiv`` against the patched RTL); ``make eco2-equivalence``;
+       ``make eco2-bench-black`` and ``eco2-bench-case``
+   * - S-4
+     - low
+     - A distance check from each row to the nearest cluster passes a population in which one column of
+       clusters could not be legalized over a dense array, leaving that logic 21 to 24 um from any spare.
+     - The check measures from every placed standard cell to the nearest cluster's centre and fails above
+       15 um. Cells inside the SRAM channels and halos, where no spare may stand, are counted apart and listed.
+     - ``make spare-population`` (worst 11.8 um; the case with a cluster removed fails with 420 cells beyond
+       15 um); the 343 channel cells beyond 15 um stay open

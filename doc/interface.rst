@@ -160,6 +160,11 @@ for any pattern of ``m_axis_tready``. With ``m_axis_tready`` held high, the
 output is the input delayed by a fixed latency (see the README for the
 figure), and the throughput is one pixel per cycle.
 
+From release 1.3.1 on, a pixel whose R, G and B are each below 64 leaves the
+block unchanged, whatever the curve, tables, ratio and grid. A pixel with any
+component at 64 or above is corrected as before (see the specification,
+Black-level pass-through).
+
 Register ring
 -------------
 

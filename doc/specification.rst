@@ -683,3 +683,122 @@ slack it has: at least 42.5 ps against the budget, up to 13.2 ps under 1.1's (ru
 Floorplan. The die and the signal pins are those of release 1.1's final DEF (``flow/def_pins.py``), taken
 as they stand instead of being sized and placed afresh. The macros, taps, supply grid and scan are built as
 for release 1.0.
+
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.3 is release 1.2 with a population of spare cells in its base, so that a later change can be made
+in the metal masks alone. It is built from the same synthesized netlist as release 1.2 (the two netlists are
+compared byte for byte) and is a drop-in for it: the same outline, pins, pin order, ports and LEF, and the same
+tree target. Every other target stands as for release 1.2.
+
+Mix. A cluster holds 13 spares and two tie cells. The kinds come from the cone of release 1.1's change, which
+was built of full adders, inverters, majority, OR2, XOR2 and AND-OR gates, and from what a late fix usually
+needs: an inversion, a gate, a select, a wide zero-detect, a buffer and one register stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+     - serves
+   * - inv
+     - ``INVx2``
+     - 2
+     - inversion; an OR2 with a NOR2
+   * - buf
+     - ``BUFx4``
+     - 1
+     - a long or heavily loaded net
+   * - nand2
+     - ``NAND2x1``
+     - 2
+     - gating; the second level of a wide detect
+   * - nor2
+     - ``NOR2x1``
+     - 1
+     - gating
+   * - nor3
+     - ``NOR3x1``
+     - 2
+     - a zero-detect, three bits a gate
+   * - aoi22, oai22
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - AND-OR and OR-AND; a select with an inverter
+   * - xor2
+     - ``XOR2x1``
+     - 1
+     - a sum bit or a compare
+   * - fa
+     - ``FAx1``
+     - 1
+     - a sum and a majority (its carry)
+   * - flop
+     - ``SDFHx1``
+     - 1
+     - one register stage, on the ungated ``clk``
+   * - tie
+     - ``TIELOx1``
+     - 2
+     - holds the cluster's inputs low
+
+The mix is ``spare/mix.txt``. A cluster's cells take 7.1 um of row, which the stage lays in three rows.
+
+Grid. The clusters stand on a triangular grid whose covering radius r is 12 um: columns sqrt(3) r = 20.8 um
+apart (the core's width divided evenly), rows 1.5 r = 18 um apart, and every other row shifted by half a
+column. One row lies r / 2 above the top of the SRAM band and its halo. A grid point is kept where a cluster
+fits 2.5 um clear of the core's edge, every SRAM with its halo (1.62 um at the sides, 1.08 um at the top and
+bottom) and every channel between SRAMs. Where keep-outs removed points, any spot of the free area that is
+still more than r from every point gets a cluster at the nearest spot that fits. The 3 um between r and the
+15 um limit take the spread of a cluster and its legalization. The grid and the keep-outs are taken from the
+floorplan (the SRAM instances and the channels' placement blockages), never from coordinates.
+
+Wiring. Every input of a spare gate is tied to one of its own cluster's two tie cells, in turn, and every
+output is left open. Gates, ties and tie nets carry dont_touch, so no repair sizes, buffers or uses them. The
+spare flop is left free for the tree builder, which stops at a dont_touch flop: its clock pin hangs on the
+root of ``clk`` before the tree is built, with no clock gate above it, its D is tied low, and the scan stitch
+takes it into a chain like any other flop. The spares are created after global placement by a stage of their
+own (``flow/spares.tcl``, run only where ``SPARE_MIX`` is set), legalized with the rest of the design and then
+fixed, so no later stage moves them. Each carries its cluster number as a property, and a change finds spares
+by name prefix (``spare_c``) and that property.
+
+Population. 62 clusters: 56 on the grid and 6 at the edges of the keep-outs. That makes 806 spares and 124 tie
+cells, 930 cells of 119.3 um2 in all (0.48% of the core area), and the spares are 1.44% of the 55,817 placed
+standard cells of the final layout (run r17). Every placed standard cell outside the SRAM channels and halos
+lies within 11.8 um of a cluster's centre. The 527 cells inside the channels and halos, the SRAM pins' buffers
+and ties, are not judged: no spare may stand there, and 343 of them lie more than 15 um from the nearest
+cluster (49.3 um at most, at the foot of a channel). The 62 spare flops fall into one chain (chain 4), because
+the stitch keeps each clock branch together and they share the root; the 16 chains hold 650 or 651 flops.
+
+Clock tree. The spare flops add 62 sinks at the root. The common trunk of release 1.2 stands at the ``clk`` pin
+instead of at the root buffer (``CLOCK_TRUNK_AT=pin``): there it also takes the wire down to the root off the
+port's driving cell, and moves the mean by 9.9 ps, where a buffer at the root moved it by at least 13.1 ps and
+left the sign-off's figure at 238.5 ps, over the goal's 236.6 ps.
+
+Black-level pass-through (release 1.3.1)
+----------------------------------------
+
+Function. A pixel whose R, G and B are each below 64 leaves the block unchanged: its gain is exactly 1.0
+(G = 1024 in `Per-pixel gain`_), whatever the curve, tables, ratio and grid, so that near-black noise is not
+lifted. A component of 64 is not black. The statistics branch, the grid, TUSER, TLAST, latency and throughput
+are those of release 1.2.
+
+Logic. The scaling stage already forces G = 1024 for a zero denominator, from a select bit that rides through
+the divider's six stages beside the pixel's R, G and B. The zero-detect of the top four bits of each
+component, ORed with the select bit of the stage before, drives the D input of the select's register in the
+divider's last stage (``u_upsample.u_divide.stage[5].side_next[32]``). The multiply stage keeps its logic and
+no register is added. The RTL change (``eco/03_black_level.patch``) is written in the same form, so that
+equivalence matches register by register.
+
+Metal-only change. The change is made on the routed database of release 1.3 by rewiring spare cells only
+(``flow/eco2.tcl``). The proof of 1.3's synthesized netlist against the patched RTL names the one changed
+register. Its new cone takes the QN of the select's register in stage 4, whose complement serves the OR, and
+the twelve bits at the D pins of stage 5's copies of them. The detect is four NOR3, two NAND2 and one OAI22 in
+three levels, D = ~((~(z0 & z1) | ~(z2 & z3)) & ~select), from the two clusters nearest the cone (clusters 61
+and 2, 5.0 and 9.8 um away). The nets whose pins change are the twelve bit nets and the select's net (new
+loads), the old net at the register's D (its load removed), the seven new nets, and the four tie nets of the two
+clusters (loads removed): 25 nets. They are routed alone on M2 to M7, with every other net, the clock nets
+included, held as special wiring with its present shapes (``flow/eco_route.tcl``), and their wiring is spliced
+into the rewired DEF (``flow/def_splice.py``). No cell is added, removed, moved or resized.

@@ -84,6 +84,32 @@ The ECO's equivalence is proved twice against the patched RTL. The synthesized n
 and the points that fail name the registers whose next state changed (the ten luma registers). The ECO's final
 netlist must then pass, which also shows that no other register needed a change.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 adds the black-level pass-through (see :doc:`specification`, Black-level pass-through). Its RTL,
+model and testbench are those of release 1.2 with ``eco/03_black_level.patch`` and
+``eco/04_black_level_bench.patch`` applied after the others, in ``build/eco2/tree/``. The patched model gives a
+pixel whose three components are each below 64 a gain of 1024. The patched bench adds run ``black_level``, four
+128 x 160 frames under a curve of gains 2.0 to 2.5 and a ratio of 1.5, so that every cell gain lies between 2.5
+and 3.25 and a dark pixel that took it would change: a mixed frame, an all-dark frame (every component 0 to 63),
+a mixed frame corrected with the dark frame's grid, and a mixed frame with gaps in the input under a random
+sink. In a mixed frame the first and last pixel of every line and the first and last line are dark, and each
+other pixel is drawn from dark noise, one component at exactly 64 with the others below, (63, 63, 63), a
+saturated component beside two dark ones, and unsaturated grey. The run is chained after ``sink_random``
+(``+test=sink_random +black_level``), since the sign-off allows twelve runs; ``+test=black_level`` runs it alone.
+
+``make eco2-bench-black`` runs ``black_level`` on the patched RTL and requires ``BENCH PASS`` (81,920 pixels,
+22,521 of them changed by the gain). ``make eco2-bench-case`` runs it on the RTL of release 1.2 under the
+patched bench and model, and requires a pixel mismatch; it fails in frame 2, whose 20,480 pixels all differ in a
+run without the stop after five errors. Eleven of the other twelve runs also fail on that RTL under the new
+model, since their pictures hold pixels below 64; only ``idle``, which has no grid, passes. A dark-pixel test
+of ``<= 64`` in place of ``< 64``, or one with the red or blue term left out, was each caught by the run in a
+scratch copy. The edges of a frame are dark only because 128 and 160 are multiples of 32.
+
+The proof of the 1.3.1 netlist against the patched RTL is ``make eco2-equivalence``; the proof that names the
+changed register is described in ``tools/README.rst``.
+
 Known weaknesses
 ----------------
 

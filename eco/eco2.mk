@@ -12,7 +12,7 @@ ECO2_MAKE = $(MAKE) --no-print-directory -C $(ECO2_TREE) $(SPARE_VARS) -o build/
 ECO2_TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 
 .PHONY: eco2-tree eco2-design eco2-synth eco2 eco2-gds eco2-views eco2-views-check eco2-views-commit eco2-image \
-	eco2-reports eco2-checks eco2-equivalence eco2-compare eco2-bench-black eco2-bench-case eco2-early
+	eco2-reports eco2-checks eco2-equivalence eco2-compare eco2-bench-black eco2-bench-case eco2-masks
 eco2-tree: build/eco2/tree.done
 eco2-design: build/eco2/design.json
 
@@ -158,3 +158,13 @@ build/eco2/bench_case.done: build/stamps/eco2_tree.sha
 
 eco2-bench-case: build/eco2/bench_case.done
 	$(call expect_failure,build/eco2/bench/case.log,(cd $(ECO2_BENCH_CASE) && $(ECO2_BLACK_RUN) 2>&1) | $(ECO_PASS_LINE),pixel mismatch in frame)
+
+# the merged masks of 1.3.1 against 1.3's: the first metal, the two top ones and the vias between them
+# must not differ, and once with a square planted on M1, which must fail
+ECO2_FROZEN_MASKS = M1 M8 M9 V8
+eco2-masks: $(ECO2_OUT)/final.gds $(SPARE_OUT)/final.gds flow/mask_compare.py
+	@mkdir -p build/eco2/reports
+	$(PYTHON_EXE) flow/mask_compare.py $(SPARE_OUT)/final.gds $(ECO2_OUT)/final.gds --frozen $(ECO2_FROZEN_MASKS) \
+		> build/eco2/reports/masks.txt; status=$$?; cat build/eco2/reports/masks.txt; exit $$status
+	$(call expect_failure,build/eco2/cases/masks_planted.log,$(PYTHON_EXE) flow/mask_compare.py $(SPARE_OUT)/final.gds \
+		$(ECO2_OUT)/final.gds --frozen $(ECO2_FROZEN_MASKS) --plant M1,FAIL frozen masks differ: M1)
