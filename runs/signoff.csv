@@ -53,3 +53,39 @@ shale_blc_eco1,setup_slack_ns,0.022838
 shale_blc_eco1,synth_cells,48871
 shale_blc_eco1,timed_endpoints,43134
 shale_blc_eco1,wire_length_um,398497
+shale_blc_eco2,bench_activity_end_ns,127931
+shale_blc_eco2,bench_activity_start_ns,47321.8
+shale_blc_eco2,bench_frame_gap_cycles,21
+shale_blc_eco2,bench_gpixels_per_s,1.219
+shale_blc_eco2,bench_latency_cycles,18
+shale_blc_eco2,cell_area_um2,9151.81
+shale_blc_eco2,core_area_um2,25057.8
+shale_blc_eco2,die_area_um2,25765.8
+shale_blc_eco2,excepted_endpoints,4543
+shale_blc_eco2,exceptions,7
+shale_blc_eco2,hold_slack_ns,0.006988
+shale_blc_eco2,max_delays_ns,0.82
+shale_blc_eco2,period_ns,0.82
+shale_blc_eco2,power_mw,69.4403
+shale_blc_eco2,setup_slack_ns,0.039392
+shale_blc_eco2,synth_cells,50700
+shale_blc_eco2,timed_endpoints,43258
+shale_blc_eco2,wire_length_um,406229
+shale_blc_spare,bench_activity_end_ns,127931
+shale_blc_spare,bench_activity_start_ns,47321.8
+shale_blc_spare,bench_frame_gap_cycles,21
+shale_blc_spare,bench_gpixels_per_s,1.219
+shale_blc_spare,bench_latency_cycles,18
+shale_blc_spare,cell_area_um2,9151.81
+shale_blc_spare,core_area_um2,25057.8
+shale_blc_spare,die_area_um2,25765.8
+shale_blc_spare,excepted_endpoints,4543
+shale_blc_spare,exceptions,7
+shale_blc_spare,hold_slack_ns,0.006988
+shale_blc_spare,max_delays_ns,0.82
+shale_blc_spare,period_ns,0.82
+shale_blc_spare,power_mw,69.4466
+shale_blc_spare,setup_slack_ns,0.039392
+shale_blc_spare,synth_cells,50103
+shale_blc_spare,timed_endpoints,43258
+shale_blc_spare,wire_length_um,406022
