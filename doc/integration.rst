@@ -58,6 +58,34 @@ and run r16, the signed-off run of release 1.2, gave the same layout and figures
 * Cells: 50,103 synthesized, 55,867 placed cells without the tap and end cells (1.1: 52,791), both by the
   sign-off's count.
 
+Releases 1.3 and 1.3.1
+----------------------
+
+Release 1.3 is release 1.2 with spare cells in its base (:doc:`specification`, Spare cells), and release 1.3.1
+is the black-level pass-through made on that base by a change of the metal masks alone (:doc:`specification`,
+Black-level pass-through). Both are drop-ins for release 1.2. The figures of this section come from run r17.
+
+* Abstract: ``views/1.3/shale_blc.lef`` and ``views/1.3.1/shale_blc.lef`` equal the 1.2 abstract byte for
+  byte (``make spare-views-check`` and ``make eco2-views-check`` compare them). The spares lie under the same
+  keep-outs, and no pin, strap or outline moved.
+* Clock: the mean clock arrival at the registers is 234.3 ps at SS in the sign-off of 1.3, and 232.4, 173.0 and 140.0 ps
+  at SS, TT and FF in the project's own check, each within 5 ps of 1.1's. The 62 spare flops are sinks of ``clk``
+  on its ungated root, so ``clk`` must run wherever the block is powered, as before.
+* Timing models: the models of 1.3 and 1.3.1 are written from their own databases. A parent built for 1.2 is
+  to be timed again with them; their arcs against 1.2's are printed by ``make spare-views-check``
+  (``build/spare/reports/arcs.txt``).
+* Power: 69.45 mW at TT in the sign-off of 1.3 (1.2: 69.02 mW), 0.31 mW more of it in the clock, since the
+  spare flops are clocked at every edge. Of the standard cells' 23.27 mW at full load, half load takes 54.3% and
+  idle 7.2% (1.2: 53.6% and 5.7%); the idle share rises by the spare flops' clock pins.
+* Which base a metal respin takes: a later metal-only change is made on release 1.3's base. Release 1.3.1 uses
+  seven of the 806 spares (four NOR3, two NAND2 and an OAI22 of clusters 61 and 2), so a further change on the
+  1.3.1 masks finds the rest by the same query; the used spares are those whose outputs are connected. Its masks
+  differ from 1.3's on V1 to V6 and M2 to M7 only; M1, V7, M8, V8 and M9 and every base layer are 1.3's.
+* Scan: the 62 spare flops stand in chain 4, so the chains hold 650 or 651 flops instead of 646 or 647. A
+  pattern set for 1.2 is to be generated again.
+* The function of 1.3.1: a pixel whose R, G and B are each below 64 leaves unchanged; firmware that relied on
+  lifting near-black pixels through the curve must take that into account.
+
 Views
 -----
 

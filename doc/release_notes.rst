@@ -11,6 +11,14 @@ and by the commit that records that run.
      - signed-off run
      - run made at commit
      - recorded by commit
+   * - 1.3.1
+     - not signed off
+     - 81e5277
+     -
+   * - 1.3
+     - r17
+     - ab7ccf2
+     -
    * - 1.2
      - r16
      - ea80760
@@ -23,6 +31,67 @@ and by the commit that records that run.
      - r09
      - 9d0fd91
      - 7131461
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is the black-level pass-through: a pixel whose R, G and B are each below 64 leaves the block
+unchanged, its gain exactly 1.0 whatever the curve, tables, ratio and grid (:doc:`specification`, Black-level
+pass-through). Everything else is release 1.3's. The change was made on release 1.3's routed database by
+rewiring seven spare gates of clusters 61 and 2, with every base layer unchanged: 25 nets were routed alone on M2
+to M7, no cell was added, removed, moved or resized, and M1, V7, M8, V8 and M9 are 1.3's (run record *r17:
+releases 1.3 and 1.3.1*). The RTL, model and bench change stands as ``eco/03_black_level.patch`` and
+``eco/04_black_level_bench.patch``, and ``signoff/shale_blc_eco2.toml`` signs it off.
+
+Release 1.3.1 is not signed off. Its sign-off in run r17 passed every check but ``frozen``, which failed on one
+item, ``layer/M1``: the check counts the 23 V1 vias that the change lands on the cells' M1 pins, or takes off
+them, as changes on M1. Every ASAP7 cell pin is on M1, so no spare can be rewired without such vias, and the
+router placed each via's M1 enclosure inside its pin, so the merged M1 mask is 1.3's. The item stands in
+``signoff/pending`` as a tool item, which makes the verdict SIGNOFF OPEN, and ``make eco2-masks`` stands in
+for it. Every other figure of the sign-off is 1.3's: setup at SS +39.4 ps, hold at FF +7.0 ps, clock latency
+234.3 ps, power 69.44 mW; ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` are 0 and
+``nets_rerouted`` is 25, the bound.
+
+Changes for the integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The function: near-black pixels are no longer lifted.
+* The abstract equals 1.3's (and 1.2's) byte for byte; new timing models in ``views/1.3.1/``.
+* A later metal-only change takes release 1.3's base; 799 spares remain free.
+
+Open items
+~~~~~~~~~~
+
+The ``frozen`` item ``layer/M1`` of the sign-off (above). The further DRC draws of 1.3.1 were not run. The
+open items of 1.3 stay open.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with spare cells in its base: 62 clusters of 13 spares and two tie cells on a
+triangular grid over the standard-cell area, 806 spares in all (1.44% of the placed cells), none over the SRAMs,
+their halos or the channels between them (:doc:`specification`, Spare cells). It is built from the same
+synthesized netlist as release 1.2 in ``build/spare/tree`` and signed off with ``signoff/shale_blc_spare.toml``
+at the grade's limits. It is a drop-in for release 1.2, with the same outline, pins, ports and LEF. Its
+sign-off in run r17 gave SIGNOFF PASS (run record *r17: releases 1.3 and 1.3.1*).
+
+What the spares cost against 1.2: setup at SS +39.4 ps (1.2: +57.9 ps), hold at FF +7.0 ps (+6.8 ps), the
+same sign-off clock latency (234.3 ps), power 69.45 mW (+0.42 mW, 0.31 mW of it in the clock), cell area
++45.6 um2 (0.5%), gated flops 98.3% (98.9%).
+
+Changes for the integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The common trunk of ``clk`` stands at the pin; the mean arrival at the registers is unchanged.
+* New timing models in ``views/1.3/``; a parent built for 1.2 is to be timed again with them.
+* The 62 spare flops are in scan chain 4; chains hold 650 or 651 flops.
+
+Open items
+~~~~~~~~~~
+
+The 343 cells inside the SRAM channels that lie more than 15 um from a cluster (up to 49.3 um) are outside the
+spare population's reach; no spare may stand in a channel. The further DRC draws of 1.3 were not run. The open
+items of 1.2 stay open.
 
 Release 1.2
 -----------

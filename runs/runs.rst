@@ -246,3 +246,19 @@ areas are those of the floorplan (the core is the die less the 1.08 um supply ri
      - 25,058
      - 25,766
      - :doc:`r16_release_1.2`
+   * - r17
+     - ab7ccf2, 81e5277
+     - releases 1.3 and 1.3.1 in the working build, each signed off on its own: 1.3 SIGNOFF FAIL on the tree's
+       latency with the trunk at the root (238.5 ps), then SIGNOFF PASS with it at the pin; 1.3.1 SIGNOFF FAIL
+       on one item, ``frozen`` ``layer/M1`` (V1 vias counted as M1), since made a tool item in
+       ``signoff/pending``
+     - +39.4 (1.3)
+     - 0
+     - +7.0 (1.3, FF)
+     - 0
+     - 0
+     - 9,152 (1.3)
+     - 4,799
+     - 25,058
+     - 25,766
+     - :doc:`r17_spares`

@@ -1,92 +1,86 @@
 # Shale-BLC
 
 Shale-BLC is the local-contrast backlight compensation engine of a display pipe, hardened as one flat ASAP7 macro,
-`shale_blc`, at 941 ps (1.0625 GHz) and, as release 1.2, at 820 ps (1.22 GHz). It measures a 32 x 32 block-mean
-luma grid of every frame, smooths it with a 5 x 5 bilateral filter, and corrects the next frame with a 16-tap
-weighted gain per pixel, one pixel per cycle. Configuration arrives over a byte-wide register ring at 100 MHz. The
-design is specified in [doc/specification.rst](doc/specification.rst), its ports and registers in
+`shale_blc`. It measures a 32 x 32 block-mean luma grid of every frame, smooths it with a 5 x 5 bilateral filter,
+and corrects the next frame with a 16-tap weighted gain per pixel, one pixel per cycle, at 941 ps (1.0625 GHz) or,
+from release 1.2 on, 820 ps (1.22 GHz). Configuration arrives over a byte-wide register ring at 100 MHz. The design
+is specified in [doc/specification.rst](doc/specification.rst), its ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![routed layout of release 1.2](runs/layout_1.2.png)
+![routed layout of release 1.3 with its 62 spare clusters outlined](runs/layout_1.3.png)
 
-This is release 1.2, a speed grade of release 1.1 at 820 ps (1.22 GHz) for a 165 Hz panel: the function of release
-1.1, pin for pin a drop-in for it, built from its own synthesis to GDS in `build/grade/tree`. Release 1.2 is
-**signed off** by run r16, one `make signoff` in a clean clone of commit ea80760: it gave SIGNOFF PASS for
-`signoff/shale_blc_1220.toml`, and, in the same call, for releases 1.0 and 1.1, rebuilt byte for byte, and every
-own check of the three releases passed ([runs/r16_release_1.2.rst](runs/r16_release_1.2.rst)). Its layout and
-figures are those of runs r13 and r14; run r15 showed that three sign-offs side by side outgrow the machine's
-memory, so the third now runs beside the own checks. The grade's changes to
-the constraints and the design description stand as the patch in [grade/](grade/), applied after those of
-[eco/](eco/). The SRAMs have only a typical timing view, so every figure that rests on them (their paths, power
-and the IR drop) is an estimate. Release notes are in [doc/release_notes.rst](doc/release_notes.rst); the grade's
-records are [runs/r11_grade_survey.rst](runs/r11_grade_survey.rst), [runs/r12_grade.rst](runs/r12_grade.rst),
-[runs/r14_release_1.2.rst](runs/r14_release_1.2.rst) and [runs/r16_release_1.2.rst](runs/r16_release_1.2.rst).
-
-Release 1.1 (run r10, commit 4e285d8) takes the BT.2020 luma weights, Y = (67R + 174G + 15B + 128) / 256, as
-an ECO on the routed database of release 1.0 ([runs/r10_eco_luma.rst](runs/r10_eco_luma.rst)); the RTL is
-frozen (see the specification, "RTL freeze"), and the 1.1 change to the RTL, model and testbench stands as the
-patches in [eco/](eco/), which make applies to a copy in `build/eco1/tree`.
-
-Release 1.0 (run r09, commit 9d0fd91) is the same block with the weights 54, 183 and 19. Its RTL,
-scripts and configuration are unchanged, and `make signoff` still rebuilds and signs it off; its figures differ
-from those below in setup slack at SS (+43.2 ps) and in the synthesized cells (48,380).
-
-Releases are identified by commit. A release is named by the commit at which its signed-off run was made and by
-the commit that records that run:
-
-| release | signed-off run | run made at commit | recorded by commit |
-|---|---|---|---|
-| 1.2 | r16 | ea80760 | aab54b0 |
-| 1.1 | r10 | 4e285d8 | 082abe5 |
-| 1.0 | r09 | 9d0fd91 | 7131461 |
+Release 1.3 is release 1.2 with 806 spare cells in 62 clusters in its base (outlined above), and release 1.3.1 is
+the first metal-only change on that base: a pixel whose R, G and B are each below 64 leaves the block unchanged.
+It rewires seven spares and changes only V1 to V6 and M2 to M7 ([picture of the change](runs/layout_1.3.1.png)).
+Both are drop-ins for release 1.2: the same outline, pins, ports and LEF. Release 1.3 is **signed off**
+(SIGNOFF PASS, run r17, with every own check passing; run r18, one `make signoff` in a clean clone of commit
+fb73f92, gave SIGNOFF PASS for 1.0, 1.1, 1.2 and 1.3 again on byte-identical layouts). Release 1.3.1 is **not
+signed off**: its sign-off passes every check but one item of `frozen`, a tool item (see Open below).
 
 ## Targets
 
-Release 1.2, run r16, commit ea80760 (the figures of r14, on the same layout), beside release 1.1, run r10,
-commit 4e285d8. Where the two limits are the same, one is given.
+Release 1.3.1 and 1.3, run r17 (layouts of commits 81e5277 and ab7ccf2, equal to run r18's at fb73f92), beside
+release 1.2, run r16 (commit ea80760).
 
-| target | limit | 1.1 (r10) | 1.2 (r16) |
-|---|---|---|---|
-| compute clock at SS, 5% OCV, setup | 1.1: 941 ps, 1.2: 820 ps; slack >= 0 | +22.8 ps (func), +4,745.8 ps (shift) | +57.9 ps (func), +4,703.8 ps (shift) |
-| hold at FF | slack >= 0 | +7.4 ps (func), +7.4 ps (shift) | +6.8 ps (func), +6.8 ps (shift) |
-| throughput | 1.1: >= 1.06, 1.2: >= 1.215 Gpixel/s | 1.0623 (bench `workload`) | 1.219 (bench `workload` at 820 ps) |
-| latency | <= 24 cycles | 18 | 18 |
-| cells | about 50,000 at the chosen taps | 48,871 synthesized; 52,791 placed | 50,103 synthesized; 55,867 placed |
-| tree target (1.2) | mean clock arrival within 5 ps of 1.1's at SS, TT, FF | 231.6 ps (sign-off, SS) | 234.3 ps (sign-off, SS); own check SS 235.2, TT 173.3, FF 138.7 ps |
-| ECO (1.1) | added <= 240, removed <= 143, nets rerouted <= 490 | 159, 143, 489; 0 moved or resized | n/a (own layout) |
-| scan | 16 balanced chains | 16 chains of 646 to 647 flops, shifted | 16 chains, shifted in simulation |
-| clock insertion delay at SS | <= 350 ps | 252.2 ps | 250.3 ps |
-| clock skew at SS | <= 80 ps | 35.9 ps | 30.6 ps |
-| SLVT share | <= 28% of cells | 0% | 0% (budget of 11,000 cells by unit unspent) |
-| gated flops | >= 92% | 98.9% | 98.9% |
-| half-load, idle power | <= 60%, <= 15% of full | 53.8%, 6.0% of 18.96 mW | 53.6%, 5.7% of 22.86 mW (at 820 ps) |
-| outline | 1.6:1 at 52% | 203.04 x 126.90 um die (25,766 um2) | the same die; 52.6% at the floorplan |
-| pins | pixels in west, out east, ring and scan north | the same pins as 1.0 | the same pins and pin order as 1.1 (sign-off `frozen`) |
-| layers | signals M1-M7, power M8-M9 | signals M2-M7; M9 straps, M8 over the SRAMs and in the ring | the same |
-| static IR drop | <= 2.5% per rail | VDD 1.44%, VSS 1.21% | VDD 1.60%, VSS 1.48% |
-| DRC, LVS | no class beyond a stock block's | pass | pass |
+| target | limit | 1.2 (r16) | 1.3 (r17) | 1.3.1 (r17) |
+|---|---|---|---|---|
+| setup at SS, 5% OCV, 820 ps | slack >= 0 | +57.9 ps (func), +4,703.8 ps (shift) | +39.4 ps, +4,739.6 ps | +39.4 ps, +4,739.6 ps |
+| hold at FF | slack >= 0 | +6.8 ps | +7.0 ps | +7.0 ps |
+| throughput, latency | >= 1.215 Gpixel/s, <= 24 cycles | 1.219, 18 | 1.219, 18 | 1.219, 18 |
+| tree target | mean arrival within 5 ps of 231.6, 171.2, 137.7 ps at SS, TT, FF | sign-off 234.3 ps; own 235.2, 173.3, 138.7 | sign-off 234.3 ps; own 232.4, 173.0, 140.0 | sign-off 234.3 ps; own as 1.3 (same tree) |
+| insertion, skew at SS (own check) | <= 350 ps, <= 80 ps | 250.3, 30.6 ps | 248.5, 27.3 ps | 248.5, 27.3 ps |
+| spare population | 1 to 1.5% of placed cells, clusters of 12 to 16, every cell within 15 um | none | 806 spares (1.44%), 62 clusters of 13 and 2 ties; worst 11.8 um, channel cells apart | 7 spares used |
+| metal-only change | no cell added, removed, moved or resized; nets rerouted <= 25; M1, M8, M9, V8 kept | n/a | n/a | 0 cells added, removed, moved or resized; 25 of 25 nets; M1, M8, M9, V8 masks unchanged (sign-off item open, see below) |
+| SLVT share | <= 28% | 0% | 0% | 0% |
+| gated flops | >= 92% | 98.9% | 98.3% | 98.3% |
+| power at TT; half load, idle | <= 60%, <= 15% of full | 69.0 mW; 53.6%, 5.7% | 69.4 mW; 54.3%, 7.2% | 69.4 mW; ratios in run r18 |
+| static drop | <= 2.5% per rail | 1.60% | 1.60% | 1.60% |
+| scan | 16 chains balanced within one flop | 646 to 647 | 650 to 651 | 650 to 651 |
+| outline, pins, LEF | those of 1.2 | 203.04 x 126.90 um | equal (sign-off `frozen`; LEF byte for byte) | equal |
+| DRC, LVS | no class beyond a stock block's | pass | pass | pass |
 
-Clock insertion delay and skew are the project's own check at SS over every flop, latch and SRAM clock pin;
-the sign-off command's own figures are 231.6 ps of latency and 30.5 ps of skew for 1.1 and 234.3 ps and
-26.0 ps for 1.2. The power-ratio reports are [runs/power_ratios_1.2.txt](runs/power_ratios_1.2.txt),
-[runs/power_ratios_1.1.txt](runs/power_ratios_1.1.txt) and [runs/power_ratios.txt](runs/power_ratios.txt) (1.0),
-and the sign-off excerpts [runs/signoff_1.2.txt](runs/signoff_1.2.txt), [runs/signoff_1.1.txt](runs/signoff_1.1.txt)
-and [runs/signoff_final.txt](runs/signoff_final.txt) (1.0). The hand-off views of 1.2 and 1.1 (LEF abstract,
-Liberty at SS, TT and FF, shift-mode Liberty at SS and FF) are in [views/1.2/](views/1.2/) and
-[views/1.1/](views/1.1/), those of 1.0 in [views/](views/), and the integration notes in
+The sign-off excerpts are [runs/signoff_1.3.txt](runs/signoff_1.3.txt) and
+[runs/signoff_1.3.1.txt](runs/signoff_1.3.1.txt), the power-ratio report of 1.3
+[runs/power_ratios_1.3.txt](runs/power_ratios_1.3.txt), and the run records [runs/r17_spares.rst](runs/r17_spares.rst)
+and [runs/r18_release_1.3.rst](runs/r18_release_1.3.rst). The hand-off views are under
+[views/1.3/](views/1.3/) and [views/1.3.1/](views/1.3.1/), and the integration notes in
 [doc/integration.rst](doc/integration.rst).
 
-Open: the output ports of 1.2 keep at least 42.5 ps of hold at FF against the budget, but up to 13.2 ps less
-than 1.1's; the 1.2 timing models' port arcs differ from 1.1's, so a parent built for 1.1 is to be timed again
-with them; the sampled DRC has covered 198 of 273 windows of the 1.1 layout and 200 of the 1.2 layout
-([runs/drc_draws.rst](runs/drc_draws.rst)), none of the windows under the SRAMs at the south edge in full; the
-SRAM figures are estimates; the Liberty models carry no OCV derates; the parent check does not run at TT;
-the block has not been timed flat inside a parent, where its small hold slack at FF (7.4 ps, 1.2: 6.8 ps) may
-read worse ([doc/integration.rst](doc/integration.rst), Port budgets).
+## Releases
 
-Runs and their records are in [runs/](runs/runs.rst), the design review in
-[doc/design_review.rst](doc/design_review.rst), and the verification plan in
-[doc/verification.rst](doc/verification.rst).
+| release | what it is | signed-off run | run made at commit | recorded by commit |
+|---|---|---|---|---|
+| 1.3.1 | black-level pass-through, metal-only on 1.3 | not signed off (SIGNOFF FAIL in r17 on the tool item, OPEN with it pending) | 81e5277 | |
+| 1.3 | 1.2 with spare cells | r17 | ab7ccf2 | |
+| 1.2 | 1.1 at 820 ps | r16 | ea80760 | aab54b0 |
+| 1.1 | BT.2020 luma weights, an ECO on 1.0 | r10 | 4e285d8 | 082abe5 |
+| 1.0 | the block at 941 ps | r09 | 9d0fd91 | 7131461 |
+
+`make signoff` rebuilds all five and signs them off; releases 1.0 to 1.2 come out byte for byte as in r16. The
+detail of each release is in [doc/release_notes.rst](doc/release_notes.rst), and every run in
+[runs/runs.rst](runs/runs.rst).
+
+## Closed and open
+
+Closed: release 1.3 is signed off (SIGNOFF PASS) with every own check and the spare-population check passing;
+release 1.3.1 passes every check of its sign-off but one item, and every own check; the review findings S-1 to
+S-4 each have their test or run ([doc/design_review.rst](doc/design_review.rst)).
+
+Open:
+
+- Release 1.3.1 is not signed off: its sign-off ends SIGNOFF OPEN on one item, `frozen` `layer/M1`, which
+  stands in [signoff/pending](signoff/pending) as a tool item. The check counts the 23 V1 vias that the change
+  lands on cells' M1 pins, or takes off them, as M1 changes, though every ASAP7 pin is on M1 and each via's M1
+  enclosure lies inside its pin. The own check `make eco2-masks` stands in: the merged M1, M8, M9 and V8 masks
+  of 1.3.1 equal 1.3's (0 polygons differ), and a square planted on M1 fails it.
+- Cells inside the SRAM channels and halos are not within 15 um of a spare: 343 of the 527 there lie farther, up
+  to 49.3 um, since no spare may stand in a channel.
+- The further DRC draws of 1.3 and 1.3.1 were not run; the sampled DRC covered 198 and 200 of the 273 windows of
+  1.1 and 1.2 ([runs/drc_draws.rst](runs/drc_draws.rst)).
+- Carried from 1.2: the output ports' hold at FF is up to 13.2 ps under 1.1's (at least 42.5 ps); a shorter tree
+  under a longer trunk (G-2) was not tried; the timing models carry no OCV derate; the block has not been timed
+  flat inside a parent, where its hold at FF (7.0 ps in 1.3) may read worse; SRAM figures are estimates from a
+  typical view.
 
 ## Building and testing
 
@@ -98,17 +92,15 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the bench, coverage and mutants under `signoff`, the flow through detailed placement with the floorplan,
-scan-shift, reset and share checks, the equivalence proof of the placed netlist, and the early sign-off of the
-placed design; then, for release 1.1, the patched bench on the patched RTL under the ECO configuration and the
-luma run that must fail on the 1.0 RTL; and, for release 1.2, the lock check of its configuration and the early
-sign-off of its synthesized netlist. `make final` builds the routed database and GDS in `build/`, `make views`
-the hand-off views, and `make signoff` rebuilds all three releases, runs the sign-offs of 1.0 and 1.1 side by side and
-then that of 1.2 beside the project's own checks of all three and the reports (cell breakdown and worst paths);
-three sign-offs side by side need more than the machine's 47 GB of memory. Each layout stage saves its
-database and runs again only when the content of its inputs changes; `make eco` repeats the timing repair on
-the routed layout alone. `make eco1` builds the 1.1 database from the final database of 1.0, `make eco1-views`
-its views and `make eco1-checks` the project's own checks on it. `make grade` builds release 1.2 in its copy,
-`make grade-views`, `make grade-checks` and `make grade-latency` its views, own checks and tree target,
-`make grade-survey` the 820 ps timing of the 1.1 database, and `make drc-draws` further draws of the sampled
-DRC (`DRC_CONFIG`, `DRC_SEEDS`).
+It runs the bench, coverage and mutants under `signoff`, the flow through detailed placement with its own checks,
+the equivalence proof of the placed netlist and the early sign-off; the patched bench of 1.1; the lock checks of
+1.2, 1.3 and 1.3.1; the black-level run of 1.3.1 and its case on the 1.2 RTL; and the early sign-offs of 1.2 and
+1.3 on their synthesized netlists.
+
+`make signoff` builds the five releases and signs them off two at a time (two sign-offs need up to 40 GB of the
+machine's 47), then runs the further checks and the project's own checks of all five. Each layout stage saves
+its database and runs again only when the content of its inputs changes. Release 1.3 is `make spare` (its copy
+is `build/spare/tree`), with `spare-views`, `spare-checks`, `spare-population` and `spare-image`; release 1.3.1
+is `make eco2` (`build/eco2/tree`), with `eco2-views`, `eco2-checks`, `eco2-compare`, `eco2-masks`,
+`eco2-bench-black` and `eco2-image`. `make drc-draws` runs further draws of the sampled DRC (`DRC_CONFIG`,
+`DRC_SEEDS`).
