@@ -18,7 +18,7 @@ and by the commit that records that run.
    * - 1.3
      - r17
      - ab7ccf2
-     -
+     - c152b21
    * - 1.2
      - r16
      - ea80760

@@ -262,3 +262,18 @@ areas are those of the floorplan (the core is the die less the 1.08 um supply ri
      - 25,058
      - 25,766
      - :doc:`r17_spares`
+   * - r18
+     - fb73f92
+     - releases 1.0 to 1.3.1: make signoff from a clean clone, two sign-offs at a time; SIGNOFF PASS for 1.0,
+       1.1, 1.2 and 1.3 on layouts equal to r16's and r17's, the further checks passed; not ended at the time of
+       writing (1.3.1 sign-off and the own checks running)
+     - +39.4 (1.3)
+     - 0
+     - +7.0 (1.3, FF)
+     - 0
+     - 0
+     - 9,152 (1.3)
+     - 4,799
+     - 25,058
+     - 25,766
+     - :doc:`r18_release_1.3`

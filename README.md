@@ -51,7 +51,7 @@ and [runs/r18_release_1.3.rst](runs/r18_release_1.3.rst). The hand-off views are
 | release | what it is | signed-off run | run made at commit | recorded by commit |
 |---|---|---|---|---|
 | 1.3.1 | black-level pass-through, metal-only on 1.3 | not signed off (SIGNOFF FAIL in r17 on the tool item, OPEN with it pending) | 81e5277 | |
-| 1.3 | 1.2 with spare cells | r17 | ab7ccf2 | |
+| 1.3 | 1.2 with spare cells | r17 | ab7ccf2 | c152b21 |
 | 1.2 | 1.1 at 820 ps | r16 | ea80760 | aab54b0 |
 | 1.1 | BT.2020 luma weights, an ECO on 1.0 | r10 | 4e285d8 | 082abe5 |
 | 1.0 | the block at 941 ps | r09 | 9d0fd91 | 7131461 |
