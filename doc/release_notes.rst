@@ -12,13 +12,13 @@ and by the commit that records that run.
      - run made at commit
      - recorded by commit
    * - 1.3.1
-     - not signed off
-     - 81e5277
+     - not signed off (r18: SIGNOFF OPEN)
+     - fb73f92
      -
    * - 1.3
-     - r17
-     - ab7ccf2
-     - c152b21
+     - r18
+     - fb73f92
+     -
    * - 1.2
      - r16
      - ea80760
@@ -43,12 +43,12 @@ to M7, no cell was added, removed, moved or resized, and M1, V7, M8, V8 and M9 a
 releases 1.3 and 1.3.1*). The RTL, model and bench change stands as ``eco/03_black_level.patch`` and
 ``eco/04_black_level_bench.patch``, and ``signoff/shale_blc_eco2.toml`` signs it off.
 
-Release 1.3.1 is not signed off. Its sign-off in run r17 passed every check but ``frozen``, which failed on one
+Release 1.3.1 is not signed off. Its sign-off in runs r17 and r18 passed every check but ``frozen``, which failed on one
 item, ``layer/M1``: the check counts the 23 V1 vias that the change lands on the cells' M1 pins, or takes off
 them, as changes on M1. Every ASAP7 cell pin is on M1, so no spare can be rewired without such vias, and the
 router placed each via's M1 enclosure inside its pin, so the merged M1 mask is 1.3's. The item stands in
 ``signoff/pending`` as a tool item, which makes the verdict SIGNOFF OPEN, and ``make eco2-masks`` stands in
-for it. Every other figure of the sign-off is 1.3's: setup at SS +39.4 ps, hold at FF +7.0 ps, clock latency
+for it; run r18, one ``make signoff`` in a clean clone of commit fb73f92, gave SIGNOFF OPEN. Every other figure of the sign-off is 1.3's: setup at SS +39.4 ps, hold at FF +7.0 ps, clock latency
 234.3 ps, power 69.44 mW; ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` are 0 and
 ``nets_rerouted`` is 25, the bound.
 
@@ -62,8 +62,8 @@ Changes for the integrator
 Open items
 ~~~~~~~~~~
 
-The ``frozen`` item ``layer/M1`` of the sign-off (above). The further DRC draws of 1.3.1 were not run. The
-open items of 1.3 stay open.
+The ``frozen`` item ``layer/M1`` of the sign-off (above). The sampled DRC has covered 117 of 273 windows in
+three draws, six of the 20 windows that the change touches. The open items of 1.3 stay open.
 
 Release 1.3
 -----------
@@ -72,8 +72,10 @@ Release 1.3 is release 1.2 with spare cells in its base: 62 clusters of 13 spare
 triangular grid over the standard-cell area, 806 spares in all (1.44% of the placed cells), none over the SRAMs,
 their halos or the channels between them (:doc:`specification`, Spare cells). It is built from the same
 synthesized netlist as release 1.2 in ``build/spare/tree`` and signed off with ``signoff/shale_blc_spare.toml``
-at the grade's limits. It is a drop-in for release 1.2, with the same outline, pins, ports and LEF. Its
-sign-off in run r17 gave SIGNOFF PASS (run record *r17: releases 1.3 and 1.3.1*).
+at the grade's limits. It is a drop-in for release 1.2, with the same outline, pins, ports and LEF. It is signed
+off by run r18, one ``make signoff`` in a clean clone of commit fb73f92, which gave SIGNOFF PASS for it and for
+releases 1.0 to 1.2 on byte-identical layouts, and in which every own check of the five releases passed (run
+records *r17: releases 1.3 and 1.3.1* and *r18: the five releases in one call*).
 
 What the spares cost against 1.2: setup at SS +39.4 ps (1.2: +57.9 ps), hold at FF +7.0 ps (+6.8 ps), the
 same sign-off clock latency (234.3 ps), power 69.45 mW (+0.42 mW, 0.31 mW of it in the clock), cell area
@@ -90,8 +92,8 @@ Open items
 ~~~~~~~~~~
 
 The 343 cells inside the SRAM channels that lie more than 15 um from a cluster (up to 49.3 um) are outside the
-spare population's reach; no spare may stand in a channel. The further DRC draws of 1.3 were not run. The open
-items of 1.2 stay open.
+spare population's reach; no spare may stand in a channel. The sampled DRC has covered 117 of 273 windows in
+three draws. The open items of 1.2 stay open.
 
 Release 1.2
 -----------

@@ -103,3 +103,37 @@ to 3 (release 1.2: 61 of 73), the band along the south edge where the eight SRAM
 few windows or none (seed 15 none, on either release; on 1.2 seeds 10 to 15 added 11 together), so more draws
 of the same kind would not reach every window in the time of a session. The windows under the SRAMs hold little but the SRAMs' pins, the pin channels and the M8 straps over them;
 their DRC stays open.
+
+Releases 1.3 and 1.3.1
+----------------------
+
+The draws ran in run r18's clone and build, on the layouts that r18 signed off (equal to r17's): the default
+draw of each r18 sign-off and seeds 1 and 2, each ``make drc-draws`` on four cores while r18's own checks ran
+beside them (about 14 minutes a draw).
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - draws
+     - new windows
+     - windows covered
+     - judged markers
+     - stock markers (not judged)
+   * - 1.3
+     - r18 (default), seeds 1, 2
+     - 55, 37, 25
+     - 117
+     - 0
+     - 146,010 to 153,713
+   * - 1.3.1
+     - r18 (default), seeds 1, 2
+     - 55, 37, 25
+     - 117
+     - 0
+     - 146,024 to 153,727
+
+A seed draws the same windows on both layouts, since the die is the same. The change of 1.3.1 lies in the 20
+windows of columns 16 to 19 and rows 2 to 6; six of them were drawn (18,2 18,3 18,4 18,6 19,2 19,4), all clean.
+The windows of each draw are in ``runs/drc_windows_1.3.txt`` and ``runs/drc_windows_1.3.1.txt``. The other 156
+windows of each layout were not drawn; further seeds, as for 1.1 and 1.2, were not run.

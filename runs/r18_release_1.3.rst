@@ -3,13 +3,15 @@ r18: the five releases in one call
 
 Run r18 is one ``make signoff`` in a clean clone of commit fb73f92, with an empty build folder under
 ``/var/cache``. It built releases 1.0 to 1.3.1 and their views, signed off the five configurations two at a time,
-and ran the reports, the further checks and the own checks of all five. At 01:30, when this record was written, the sign-offs of 1.0, 1.1, 1.2 and 1.3 had
-given SIGNOFF PASS, the further checks of 1.1 to 1.3.1 had passed, the 1.3.1 sign-off had passed every check
-it had reached, and the own checks were in their power simulations; the call had not ended.
+and ran the reports, the further checks and the own checks of all five. It exited 0 after 239.6 minutes (wall;
+2,212 minutes of user time): SIGNOFF PASS for releases 1.0, 1.1, 1.2 and 1.3, SIGNOFF OPEN for release 1.3.1
+(30 checks passed; open: its pending ``frozen`` item), every further check passed, and every own check of the
+five releases passed, with 36 bad cases failing as they should. It is the signed-off run of release 1.3.
 
 For its first half hour the machine also ran the tail of r17's own checks of 1.3 and 1.3.1 in the working build;
-those of 1.3.1 were stopped at 22:57, before the first pair of sign-offs reached its peak, and nothing else ran
-from then on.
+those of 1.3.1 were stopped at 22:57, before the first pair of sign-offs reached its peak. From 01:46 to 02:17
+the DRC draws of 1.3 and 1.3.1 ran beside the own checks (run record *DRC draws*), which lengthened the last
+phase; nothing else ran.
 
 Phases
 ------
@@ -31,10 +33,10 @@ Phases
      - 23:38 to 00:30, 52 min
      - 40.8 GB (6.3 GB available) at 23:43
    * - sign-off of 1.3.1 on five cores, beside the reports, further checks and own checks
-     - 00:30 to past 01:30, not ended at the time of writing
+     - 00:30 to 02:27: the sign-off 68 min (to 01:38), the own checks of 1.3 and 1.3.1 last, 117 min
      - 22.1 GB at 00:45
    * - whole call
-     - not ended at the time of writing
+     - 239.6 min, exit 0
      -
 
 Layouts
@@ -71,19 +73,49 @@ Verdicts
      - +39.4 / +4,739.6
      - +7.0
    * - ``signoff/shale_blc_eco2.toml`` (1.3.1)
-     - not ended; every check reached by 01:30 passed (drc at 3,077 s)
+     - OPEN, 30 checks passed; open: ``frozen`` ``layer/M1`` (pending, tool item)
      - +39.4 / +4,739.6
      - +7.0
 
 Further checks and own checks
 -----------------------------
 
-Passed by 01:30: the reports; the further checks of 1.1 and 1.2 as in r16; those of 1.3 (cell breakdown and
-worst paths, the placed netlist EQUIVALENT to the RTL, the LEF equal to 1.2's, the views checks and the parent
+Every further check passed: the reports; those of 1.1 and 1.2 as in r16; those of 1.3 (cell breakdown and worst
+paths, the placed netlist EQUIVALENT to the RTL, the LEF equal to 1.2's, the views checks and the parent
 routing trial, the spare population with 0 failed and its three cases failing for their own reasons); those of
 1.3.1 (worst paths, every other net's wiring equal to 1.3's, the final netlist EQUIVALENT to the patched RTL,
-the LEF equal to 1.3's, the views checks, the black-level run passing and its case failing, the merged M1, M8,
-M9 and V8 masks unchanged and the planted case failing). Of the own checks, those of 1.0, 1.1 and 1.2 had
-passed but for the power ratios, which were in their last simulation (1.2's tree target read 235.2, 173.3 and
-138.7 ps, as in r16); those of 1.3 and 1.3.1 had not started, since the call runs three releases' checks at a
-time. They had passed in r17 for 1.3, and in part for 1.3.1 (see run record *r17*).
+the LEF equal to 1.3's, the views checks, the black-level run passing and its case failing, and the merged M1,
+M8, M9 and V8 masks unchanged with the planted case failing).
+
+Every own check of the five releases passed; those of 1.0, 1.1 and 1.2 gave r16's figures. For 1.3 and 1.3.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 1.3
+     - 1.3.1
+   * - floorplan, outline, pins, layers, chains
+     - 0 failed
+     - 0 failed
+   * - clock at SS: insertion, skew
+     - 248.5 ps, 27.3 ps
+     - 248.5 ps, 27.3 ps
+   * - tree target, SS / TT / FF
+     - 232.4 / 173.0 / 140.0 ps
+     - 232.5 / 173.0 / 140.0 ps
+   * - four-state reset, RTL and netlist
+     - 0 unknown
+     - 0 unknown
+   * - scan shift
+     - 16 chains, 1,366 cycles, 0 failed
+     - 16 chains, 1,366 cycles, 0 failed
+   * - gated flops, SLVT
+     - 98.3%, 0 cells
+     - 98.3%, 0 cells
+   * - power ratios (standard cells at TT)
+     - half load 54.3%, idle 7.2% of 23.266 mW
+     - half load 54.4%, idle 7.2% of 23.260 mW
+
+The ratio reports are ``runs/power_ratios_1.3.txt`` and ``runs/power_ratios_1.3.1.txt``, and the sign-off
+excerpts ``runs/signoff_1.3.txt`` and ``runs/signoff_1.3.1.txt``, all from this run.

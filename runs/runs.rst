@@ -265,8 +265,8 @@ areas are those of the floorplan (the core is the die less the 1.08 um supply ri
    * - r18
      - fb73f92
      - releases 1.0 to 1.3.1: make signoff from a clean clone, two sign-offs at a time; SIGNOFF PASS for 1.0,
-       1.1, 1.2 and 1.3 on layouts equal to r16's and r17's, the further checks passed; not ended at the time of
-       writing (1.3.1 sign-off and the own checks running)
+       1.1, 1.2 and 1.3, SIGNOFF OPEN for 1.3.1 (its pending tool item), on layouts equal to r16's and r17's;
+       every further and own check passed, 239.6 min
      - +39.4 (1.3)
      - 0
      - +7.0 (1.3, FF)

@@ -12,36 +12,38 @@ is specified in [doc/specification.rst](doc/specification.rst), its ports and re
 Release 1.3 is release 1.2 with 806 spare cells in 62 clusters in its base (outlined above), and release 1.3.1 is
 the first metal-only change on that base: a pixel whose R, G and B are each below 64 leaves the block unchanged.
 It rewires seven spares and changes only V1 to V6 and M2 to M7 ([picture of the change](runs/layout_1.3.1.png)).
-Both are drop-ins for release 1.2: the same outline, pins, ports and LEF. Release 1.3 is **signed off**
-(SIGNOFF PASS, run r17, with every own check passing; run r18, one `make signoff` in a clean clone of commit
-fb73f92, gave SIGNOFF PASS for 1.0, 1.1, 1.2 and 1.3 again on byte-identical layouts). Release 1.3.1 is **not
-signed off**: its sign-off passes every check but one item of `frozen`, a tool item (see Open below).
+Both are drop-ins for release 1.2: the same outline, pins, ports and LEF. Release 1.3 is **signed off** by run
+r18, one `make signoff` in a clean clone of commit fb73f92: SIGNOFF PASS for 1.0, 1.1, 1.2 and 1.3 on
+byte-identical layouts, and every own check of the five releases passed ([runs/r18_release_1.3.rst](runs/r18_release_1.3.rst)).
+Release 1.3.1 is **not signed off**: in the same call its sign-off gave SIGNOFF OPEN, every check passing but one
+item of `frozen`, a tool item (see Open below).
 
 ## Targets
 
-Release 1.3.1 and 1.3, run r17 (layouts of commits 81e5277 and ab7ccf2, equal to run r18's at fb73f92), beside
-release 1.2, run r16 (commit ea80760).
+Release 1.3.1 and 1.3, run r18 (commit fb73f92, the layouts of run r17), beside release 1.2, run r16 (commit
+ea80760).
 
-| target | limit | 1.2 (r16) | 1.3 (r17) | 1.3.1 (r17) |
+| target | limit | 1.2 (r16) | 1.3 (r18) | 1.3.1 (r18) |
 |---|---|---|---|---|
 | setup at SS, 5% OCV, 820 ps | slack >= 0 | +57.9 ps (func), +4,703.8 ps (shift) | +39.4 ps, +4,739.6 ps | +39.4 ps, +4,739.6 ps |
 | hold at FF | slack >= 0 | +6.8 ps | +7.0 ps | +7.0 ps |
 | throughput, latency | >= 1.215 Gpixel/s, <= 24 cycles | 1.219, 18 | 1.219, 18 | 1.219, 18 |
-| tree target | mean arrival within 5 ps of 231.6, 171.2, 137.7 ps at SS, TT, FF | sign-off 234.3 ps; own 235.2, 173.3, 138.7 | sign-off 234.3 ps; own 232.4, 173.0, 140.0 | sign-off 234.3 ps; own as 1.3 (same tree) |
+| tree target | mean arrival within 5 ps of 231.6, 171.2, 137.7 ps at SS, TT, FF | sign-off 234.3 ps; own 235.2, 173.3, 138.7 | sign-off 234.3 ps; own 232.4, 173.0, 140.0 | sign-off 234.3 ps; own 232.5, 173.0, 140.0 |
 | insertion, skew at SS (own check) | <= 350 ps, <= 80 ps | 250.3, 30.6 ps | 248.5, 27.3 ps | 248.5, 27.3 ps |
 | spare population | 1 to 1.5% of placed cells, clusters of 12 to 16, every cell within 15 um | none | 806 spares (1.44%), 62 clusters of 13 and 2 ties; worst 11.8 um, channel cells apart | 7 spares used |
 | metal-only change | no cell added, removed, moved or resized; nets rerouted <= 25; M1, M8, M9, V8 kept | n/a | n/a | 0 cells added, removed, moved or resized; 25 of 25 nets; M1, M8, M9, V8 masks unchanged (sign-off item open, see below) |
 | SLVT share | <= 28% | 0% | 0% | 0% |
 | gated flops | >= 92% | 98.9% | 98.3% | 98.3% |
-| power at TT; half load, idle | <= 60%, <= 15% of full | 69.0 mW; 53.6%, 5.7% | 69.4 mW; 54.3%, 7.2% | 69.4 mW; ratios in run r18 |
+| power at TT; half load, idle | <= 60%, <= 15% of full | 69.0 mW; 53.6%, 5.7% | 69.4 mW; 54.3%, 7.2% | 69.4 mW; 54.4%, 7.2% |
 | static drop | <= 2.5% per rail | 1.60% | 1.60% | 1.60% |
 | scan | 16 chains balanced within one flop | 646 to 647 | 650 to 651 | 650 to 651 |
 | outline, pins, LEF | those of 1.2 | 203.04 x 126.90 um | equal (sign-off `frozen`; LEF byte for byte) | equal |
 | DRC, LVS | no class beyond a stock block's | pass | pass | pass |
 
 The sign-off excerpts are [runs/signoff_1.3.txt](runs/signoff_1.3.txt) and
-[runs/signoff_1.3.1.txt](runs/signoff_1.3.1.txt), the power-ratio report of 1.3
-[runs/power_ratios_1.3.txt](runs/power_ratios_1.3.txt), and the run records [runs/r17_spares.rst](runs/r17_spares.rst)
+[runs/signoff_1.3.1.txt](runs/signoff_1.3.1.txt), the power-ratio reports
+[runs/power_ratios_1.3.txt](runs/power_ratios_1.3.txt) and [runs/power_ratios_1.3.1.txt](runs/power_ratios_1.3.1.txt),
+and the run records [runs/r17_spares.rst](runs/r17_spares.rst)
 and [runs/r18_release_1.3.rst](runs/r18_release_1.3.rst). The hand-off views are under
 [views/1.3/](views/1.3/) and [views/1.3.1/](views/1.3.1/), and the integration notes in
 [doc/integration.rst](doc/integration.rst).
@@ -50,8 +52,8 @@ and [runs/r18_release_1.3.rst](runs/r18_release_1.3.rst). The hand-off views are
 
 | release | what it is | signed-off run | run made at commit | recorded by commit |
 |---|---|---|---|---|
-| 1.3.1 | black-level pass-through, metal-only on 1.3 | not signed off (SIGNOFF FAIL in r17 on the tool item, OPEN with it pending) | 81e5277 | |
-| 1.3 | 1.2 with spare cells | r17 | ab7ccf2 | c152b21 |
+| 1.3.1 | black-level pass-through, metal-only on 1.3 | not signed off (SIGNOFF OPEN in r18 on its tool item) | fb73f92 | |
+| 1.3 | 1.2 with spare cells | r18 | fb73f92 | |
 | 1.2 | 1.1 at 820 ps | r16 | ea80760 | aab54b0 |
 | 1.1 | BT.2020 luma weights, an ECO on 1.0 | r10 | 4e285d8 | 082abe5 |
 | 1.0 | the block at 941 ps | r09 | 9d0fd91 | 7131461 |
@@ -62,8 +64,9 @@ detail of each release is in [doc/release_notes.rst](doc/release_notes.rst), and
 
 ## Closed and open
 
-Closed: release 1.3 is signed off (SIGNOFF PASS) with every own check and the spare-population check passing;
-release 1.3.1 passes every check of its sign-off but one item, and every own check; the review findings S-1 to
+Closed: release 1.3 is signed off (SIGNOFF PASS in r18) with every own check and the spare-population check
+passing; release 1.3.1 passes every check of its sign-off but one item, and every own check; one `make signoff`
+signs off 1.0 to 1.3 and checks all five in 240 minutes, two sign-offs at a time (40.8 GB at most); the review findings S-1 to
 S-4 each have their test or run ([doc/design_review.rst](doc/design_review.rst)).
 
 Open:
@@ -75,8 +78,8 @@ Open:
   of 1.3.1 equal 1.3's (0 polygons differ), and a square planted on M1 fails it.
 - Cells inside the SRAM channels and halos are not within 15 um of a spare: 343 of the 527 there lie farther, up
   to 49.3 um, since no spare may stand in a channel.
-- The further DRC draws of 1.3 and 1.3.1 were not run; the sampled DRC covered 198 and 200 of the 273 windows of
-  1.1 and 1.2 ([runs/drc_draws.rst](runs/drc_draws.rst)).
+- The sampled DRC has covered 117 of the 273 windows of 1.3 and of 1.3.1 in three draws each, and 198 and 200
+  of 1.1 and 1.2, all without a judged marker ([runs/drc_draws.rst](runs/drc_draws.rst)).
 - Carried from 1.2: the output ports' hold at FF is up to 13.2 ps under 1.1's (at least 42.5 ps); a shorter tree
   under a longer trunk (G-2) was not tried; the timing models carry no OCV derate; the block has not been timed
   flat inside a parent, where its hold at FF (7.0 ps in 1.3) may read worse; SRAM figures are estimates from a
