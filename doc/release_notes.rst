@@ -18,7 +18,7 @@ and by the commit that records that run.
    * - 1.3
      - r18
      - fb73f92
-     -
+     - c2cd7eb
    * - 1.2
      - r16
      - ea80760

@@ -53,7 +53,7 @@ and [runs/r18_release_1.3.rst](runs/r18_release_1.3.rst). The hand-off views are
 | release | what it is | signed-off run | run made at commit | recorded by commit |
 |---|---|---|---|---|
 | 1.3.1 | black-level pass-through, metal-only on 1.3 | not signed off (SIGNOFF OPEN in r18 on its tool item) | fb73f92 | |
-| 1.3 | 1.2 with spare cells | r18 | fb73f92 | |
+| 1.3 | 1.2 with spare cells | r18 | fb73f92 | c2cd7eb |
 | 1.2 | 1.1 at 820 ps | r16 | ea80760 | aab54b0 |
 | 1.1 | BT.2020 luma weights, an ECO on 1.0 | r10 | 4e285d8 | 082abe5 |
 | 1.0 | the block at 941 ps | r09 | 9d0fd91 | 7131461 |
