@@ -1,4 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
+# top module, macro and cell name
+DESIGN_TOP ?= shale_blc
 VT_LIST ?= LVT
 # flavours that only the low-Vt swap of the layout uses, and its budget of cells by unit
 SWAP_VT ?=
@@ -8,6 +10,8 @@ SWAP_VT_MARGIN_PS ?=
 SETUP_MARGIN_PS ?=
 # die and signal pins of an earlier release to keep, as Tcl from flow/def_pins.py, if set
 FLOORPLAN_FROM ?=
+# signal pins of an earlier release whose edges and order to keep on a die of another size, if set
+PIN_ORDER_FROM ?=
 # hold slack of each data port of an earlier release, which the routed repair keeps, if set
 PORT_HOLD_FROM ?=
 # mean clk arrival at SS, on the routed wires, that a common trunk at the root of the tree brings the
@@ -15,11 +19,13 @@ PORT_HOLD_FROM ?=
 CLOCK_TRUNK_TARGET_PS ?=
 # where the trunk's buffers stand: at the root buffer, or at the clk pin
 CLOCK_TRUNK_AT ?= root
+# sizes of the tree's root buffer to try before the trunk, if set
+CLOCK_ROOT_SIZES ?=
 # spare cells after global placement: the mix of a cluster and the grid's covering radius, if set
 SPARE_MIX ?=
 SPARE_RADIUS_UM ?= 12
-export FLOW_HOME VT_LIST SWAP_VT SWAP_VT_BUDGET SWAP_VT_MARGIN_PS SETUP_MARGIN_PS CLOCK_TRUNK_TARGET_PS FLOORPLAN_FROM \
-	PORT_HOLD_FROM SPARE_MIX SPARE_RADIUS_UM CLOCK_TRUNK_AT
+export DESIGN_TOP FLOW_HOME VT_LIST SWAP_VT SWAP_VT_BUDGET SWAP_VT_MARGIN_PS SETUP_MARGIN_PS CLOCK_TRUNK_TARGET_PS FLOORPLAN_FROM PIN_ORDER_FROM \
+	PORT_HOLD_FROM SPARE_MIX SPARE_RADIUS_UM CLOCK_TRUNK_AT CLOCK_ROOT_SIZES
 STITCH_FROM = $(if $(SPARE_MIX),spares,global_place)
 
 RTL_SOURCES := $(sort $(wildcard rtl/*.v))
@@ -54,16 +60,17 @@ define stamp
 endef
 
 build/stamps/synth.sha: $(RTL_SOURCES) $(RTL_INCLUDES) tools/synth.tcl constraints/func.sdc FORCE
-	$(call stamp,$(SYNTH_VERSION) $(VT_LIST))
-build/stamps/floorplan.sha: build/synth/shale_blc.v $(FLOW_SETUP) flow/floorplan.tcl $(FLOORPLAN_FROM) FORCE
-	$(call stamp,$(PNR_VERSION) $(VT_LIST) $(SWAP_VT) $(SWAP_VT_MARGIN_PS) $(SETUP_MARGIN_PS))
+	$(call stamp,$(SYNTH_VERSION) $(VT_LIST) $(DESIGN_TOP))
+build/stamps/floorplan.sha: build/synth/shale_blc.v $(FLOW_SETUP) flow/floorplan.tcl flow/spare_grid.tcl $(FLOORPLAN_FROM) $(PIN_ORDER_FROM) \
+		$(SPARE_MIX) FORCE
+	$(call stamp,$(PNR_VERSION) $(VT_LIST) $(SWAP_VT) $(SWAP_VT_MARGIN_PS) $(SETUP_MARGIN_PS) $(SPARE_RADIUS_UM))
 build/stamps/pdn.sha: build/floorplan.odb $(FLOW_SETUP) flow/pdn.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
 build/stamps/scan.sha: build/pdn.odb $(FLOW_SETUP) flow/scan_swap.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
 build/stamps/global_place.sha: build/scan.odb $(FLOW_SETUP) flow/place.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
-build/stamps/spares.sha: build/global_place.odb $(FLOW_SETUP) flow/spares.tcl $(SPARE_MIX) FORCE
+build/stamps/spares.sha: build/global_place.odb $(FLOW_SETUP) flow/spares.tcl flow/spare_grid.tcl $(SPARE_MIX) FORCE
 	$(call stamp,$(PNR_VERSION) $(SPARE_RADIUS_UM))
 build/stamps/stitch.sha: build/$(STITCH_FROM).odb $(FLOW_SETUP) flow/scan_stitch.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
@@ -74,7 +81,7 @@ build/stamps/cts.sha: build/placed.odb $(FLOW_SETUP) constraints/shift.sdc flow/
 build/stamps/route.sha: build/cts.odb $(FLOW_SETUP) flow/route.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
 build/stamps/eco.sha: build/route.odb $(FLOW_SETUP) constraints/shift.sdc flow/eco.tcl $(PORT_HOLD_FROM) FORCE
-	$(call stamp,$(PNR_VERSION) $(CLOCK_TRUNK_TARGET_PS)$(if $(filter-out root,$(CLOCK_TRUNK_AT)), $(CLOCK_TRUNK_AT)))
+	$(call stamp,$(PNR_VERSION) $(CLOCK_TRUNK_TARGET_PS)$(if $(filter-out root,$(CLOCK_TRUNK_AT)), $(CLOCK_TRUNK_AT))$(if $(CLOCK_ROOT_SIZES), $(CLOCK_ROOT_SIZES)))
 build/stamps/final.sha: build/eco.odb $(FLOW_SETUP) flow/finish.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
 
@@ -85,6 +92,7 @@ $(eval $(call layout_stage,route,route))
 $(eval $(call layout_stage,eco,eco))
 $(eval $(call layout_stage,final,finish))
 build/final.def build/final.v build/final.spef: build/final.odb
+build/floorplan.def: build/floorplan.odb
 
 # the GDS, cell layouts merged into the routed DEF; the SRAMs have no layout and stay abstract
 PYTHON_EXE ?= python3
@@ -252,8 +260,9 @@ build/reports/paths.txt: build/final.odb build/final.spef $(FLOW_SETUP) constrai
 	cat $@
 
 # floorplan and scan targets on the placed design, and once on a broken case, which must fail
+FLOORPLAN_CHECK_ARGS ?=
 check-floorplan: build/placed.def
-	python3 flow/check_floorplan.py build/floorplan.def build/placed.def
+	python3 flow/check_floorplan.py build/floorplan.def build/placed.def $(FLOORPLAN_CHECK_ARGS)
 	@if python3 flow/check_floorplan.py tests/cases/bad_floorplan.def tests/cases/bad_floorplan.def > build/bad_floorplan.log 2>&1; then \
 		echo "check_floorplan passed a broken floorplan"; exit 1; \
 	fi

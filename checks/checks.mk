@@ -5,6 +5,9 @@ CHECK_SPEF = $(wildcard build/$(CHECK_STAGE).spef)
 CHECK_DIR = build/checks
 SIM_THREADS ?= 4
 CHECK_PYTHON = python3 -B
+# the harnesses take the build's top module and reset panel width; the cases keep their own
+PANEL_WIDTH ?= 1440
+HARNESS_DEFINES = $(SIM_DEFINE)DESIGN_TOP=$(DESIGN_TOP) $(SIM_DEFINE)PANEL_WIDTH=$(PANEL_WIDTH)
 
 RTL_MODELS = $(wildcard tb/macros/*.v)
 MEMORY_MODELS = $(wildcard tb/macros/fake*.v)
@@ -44,8 +47,8 @@ endef
 
 # four-state reset, RTL and netlist
 reset-x: reset-x-case $(CHECK_NETLIST) $(CHECK_DIR)/cells.f
-	$(call simulate,$(CHECK_DIR)/reset_x/rtl.log,$(RTL_SIM) checks/reset_x_harness.sv $(SIM_TOP) reset_x_harness,RESET-X)
-	$(call simulate,$(CHECK_DIR)/reset_x/netlist.log,$(GATE_SIM) $(CHECK_NETLIST) checks/reset_x_harness.sv $(SIM_TOP) reset_x_harness,RESET-X)
+	$(call simulate,$(CHECK_DIR)/reset_x/rtl.log,$(RTL_SIM) $(HARNESS_DEFINES) checks/reset_x_harness.sv $(SIM_TOP) reset_x_harness,RESET-X)
+	$(call simulate,$(CHECK_DIR)/reset_x/netlist.log,$(GATE_SIM) $(HARNESS_DEFINES) $(CHECK_NETLIST) checks/reset_x_harness.sv $(SIM_TOP) reset_x_harness,RESET-X)
 	@grep '^reset-x:' $(CHECK_DIR)/reset_x/rtl.log $(CHECK_DIR)/reset_x/netlist.log
 
 reset-x-case: $(CHECK_DIR)/cells.f
@@ -55,7 +58,7 @@ reset-x-case: $(CHECK_DIR)/cells.f
 scan-shift: scan-shift-case $(CHECK_NETLIST) $(CHECK_DIR)/cells.f
 	mkdir -p $(CHECK_DIR)/scan
 	$(CHECK_PYTHON) checks/scan_chains.py $(CHECK_NETLIST) $(CHECK_DIR)/scan/chains.mem
-	$(call simulate,$(CHECK_DIR)/scan/shift.log,$(GATE_SIM) $(CHECK_NETLIST) checks/scan_shift_harness.sv $(SIM_TOP) scan_shift_harness +chains=$(CHECK_DIR)/scan/chains.mem,SCAN-SHIFT)
+	$(call simulate,$(CHECK_DIR)/scan/shift.log,$(GATE_SIM) $(HARNESS_DEFINES) $(CHECK_NETLIST) checks/scan_shift_harness.sv $(SIM_TOP) scan_shift_harness +chains=$(CHECK_DIR)/scan/chains.mem,SCAN-SHIFT)
 	@grep -h '^scan-shift:' $(CHECK_DIR)/scan/shift.log
 
 # one chain without its lockup latch, and one two flops longer than the rest

@@ -1,5 +1,14 @@
 `timescale 1ns / 1ps
 
+`ifndef DESIGN_TOP
+`define DESIGN_TOP shale_blc
+`endif
+
+// reset value of WIDTH
+`ifndef PANEL_WIDTH
+`define PANEL_WIDTH 1440
+`endif
+
 module reset_x_harness;
 
     localparam real CLK_HIGH_NS = 0.470;
@@ -7,7 +16,7 @@ module reset_x_harness;
     localparam real RING_HALF_NS = 5.0;
     localparam int RESET_CYCLES = 4;
     localparam logic [3:0] NODE_ID = 4'h5;
-    localparam int WIDTH = 1440;
+    localparam int WIDTH = `PANEL_WIDTH;
     localparam int LINES = 2;
     localparam int READY_LIMIT = 400;
     localparam int DRAIN_CYCLES = 200;
@@ -32,7 +41,7 @@ module reset_x_harness;
     wire ring_out_valid;
     wire [7:0] ring_out_data;
 
-    shale_blc dut (
+    `DESIGN_TOP dut (
         .clk(clk),
         .rst_n(rst_n),
         .s_axis_tvalid(s_axis_tvalid),

@@ -1,5 +1,9 @@
 `timescale 1ns / 1ps
 
+`ifndef DESIGN_TOP
+`define DESIGN_TOP shale_blc
+`endif
+
 module scan_shift_harness;
 
     localparam int CHAINS = 16;
@@ -15,7 +19,7 @@ module scan_shift_harness;
     logic [15:0] scan_in;
     wire [15:0] scan_out;
 
-    shale_blc dut (
+    `DESIGN_TOP dut (
         .clk(clk),
         .rst_n(1'b0),
         .s_axis_tvalid(1'b0),

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import glob
 import os
 import re
@@ -11,10 +12,10 @@ UTILIZATION_TOLERANCE = 1.0
 CHAINS = 16
 TOP_SIGNAL_LAYER = 7
 SUPPLY_SHAPES = {"M1": {"FOLLOWPIN"}, "M2": {"FOLLOWPIN"}, "M8": {"STRIPE", "RING"}, "M9": {"STRIPE", "RING"}}
-SRAM_ORDER = ["fakeram7_256x32", "fakeregfile_64x64"] + ["fakeram_256x64"] * 6
+SRAM_ORDER = ["fakeram7_256x32", "fakeregfile_64x64"]
+GRID_SRAM = "fakeram_256x64"
 CHANNEL_RANGE = (8.0, 12.0)
 FLOW = os.path.dirname(os.path.abspath(__file__))
-USAGE = "usage: check_floorplan.py FLOORPLAN.def PLACED.def"
 
 failures = []
 
@@ -135,14 +136,17 @@ def core_box(design):
             max(x + w for x, _, w in design.rows), max(y for _, y, _ in design.rows) + row_height)
 
 
-def check_utilization(design, sizes):
+def check_utilization(design, sizes, spares=None):
     core = core_box(design)
     if core is None:
         report(False, "starting utilization: the floorplan has no rows")
         return
     area = 0.0
     missing = set()
-    for master, _ in design.components.values():
+    components = list(design.components.values())
+    if spares is not None:
+        components += [value for name, value in spares.components.items() if name.startswith("spare_c")]
+    for master, _ in components:
         if master.startswith("TAPCELL"):
             continue
         twin = re.sub(r"^DFF([HL])QNx(\d)", r"SDF\1x\2", master)
@@ -154,7 +158,7 @@ def check_utilization(design, sizes):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * area / core_area
     report(not missing and abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-           f"starting utilization {utilization:.1f}% with scan flops (target {UTILIZATION} +- {UTILIZATION_TOLERANCE})"
+           f"starting utilization {utilization:.1f}% with scan flops{' and spares' if spares is not None else ''} (target {UTILIZATION} +- {UTILIZATION_TOLERANCE})"
            + (f", cells without a size: {' '.join(sorted(missing))}" if missing else ""))
 
 
@@ -178,12 +182,12 @@ def check_pins(design):
     report(not wrong, f"pins: {len(design.pins)} checked" + (f", wrong: {', '.join(wrong[:8])}" if wrong else ""))
 
 
-def check_srams(design, sizes):
+def check_srams(design, sizes, grid_srams):
     core = core_box(design)
     srams = sorted(((location[0], name, master, location) for name, (master, location) in design.components.items()
                     if master.startswith("fake") and location), key=lambda item: item[0])
     masters = [master for _, _, master, _ in srams]
-    report(masters == SRAM_ORDER, f"SRAMs west to east: {' '.join(masters) or 'none'}")
+    report(masters == SRAM_ORDER + [GRID_SRAM] * grid_srams, f"SRAMs west to east: {' '.join(masters) or 'none'}")
     if core is None or not srams:
         report(False, "SRAMs: no core or no SRAM to check")
         return
@@ -286,17 +290,52 @@ def check_chains(design):
            f"scan: {CHAINS} chains of {min(lengths)} to {max(lengths)} flops" + (f"; {'; '.join(problems[:4])}" if problems else ""))
 
 
+def edge_order(design):
+    """Signal pins of each edge, in order along it."""
+    left, bottom, right, top = design.die
+    edges = {}
+    for name, (_, _, place, special) in design.pins.items():
+        if special or place is None:
+            continue
+        x, y = place
+        distances = {"west": x - left, "east": right - x, "south": y - bottom, "north": top - y}
+        edge = min(distances, key=distances.get)
+        edges.setdefault(edge, []).append((y if edge in ("west", "east") else x, name))
+    return {edge: [name for _, name in sorted(pins)] for edge, pins in edges.items()}
+
+
+def check_pin_order(design, reference):
+    ours, theirs = edge_order(design), edge_order(reference)
+    wrong = [edge for edge in sorted(set(ours) | set(theirs)) if ours.get(edge) != theirs.get(edge)]
+    report(bool(theirs) and not wrong, f"pin order on each edge as in {reference.path}"
+           + (f", differs on: {' '.join(wrong)}" if wrong else ""))
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit(USAGE)
+    parser = argparse.ArgumentParser(description="floorplan and scan targets of a placed design")
+    parser.add_argument("floorplan")
+    parser.add_argument("placed")
+    parser.add_argument("--grid-srams", type=int, default=6, help="grid SRAMs after the row accumulator and window")
+    parser.add_argument("--with-spares", action="store_true", help="count the placed design's spare cells in the starting utilization")
+    parser.add_argument("--pin-order-from", metavar="DEF", help="a layout whose pin order on each edge must be kept")
+    parser.add_argument("--swap-pins", nargs=2, metavar="PIN", help="swap two pins of that layout first, as a planted fault")
+    args = parser.parse_args()
     sizes = read_cell_sizes()
-    floorplan = Design(sys.argv[1])
-    placed = Design(sys.argv[2])
+    floorplan = Design(args.floorplan)
+    placed = Design(args.placed)
     check_settings()
     check_outline(placed)
-    check_utilization(floorplan, sizes)
+    check_utilization(floorplan, sizes, placed if args.with_spares else None)
     check_pins(placed)
-    check_srams(placed, sizes)
+    if args.pin_order_from:
+        reference = Design(args.pin_order_from)
+        if args.swap_pins:
+            first, second = args.swap_pins
+            if first not in reference.pins or second not in reference.pins:
+                sys.exit(f"check_floorplan: no pin {first} or {second} in {args.pin_order_from}")
+            reference.pins[first], reference.pins[second] = reference.pins[second], reference.pins[first]
+        check_pin_order(placed, reference)
+    check_srams(placed, sizes, args.grid_srams)
     check_layers(placed)
     check_chains(placed)
     print(f"check_floorplan: {len(failures)} failed")

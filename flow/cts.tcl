@@ -136,9 +136,20 @@ for {set stage 0} {$stage < 8} {incr stage} {
     if {$gap < 12.0} {
         break
     }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net ring_clk \
-        -buffer_name ring_clk_delay_$stage -net_name ring_clk_delayed_$stage
+    set buffer [get_full_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net ring_clk \
+        -buffer_name ring_clk_delay_$stage -net_name ring_clk_delayed_$stage]]
     estimate_parasitics -placement
+
+    # a buffer that takes ring_clk past clk comes out again, since the later of the two trees is the
+    # block's clock latency
+    if {[mean_clock_arrival ring_clk ss] > $ring_target} {
+        if {[llength [get_cells -quiet $buffer]] != 1} {
+            error "cts: the delay buffer $buffer is not in the design"
+        }
+        remove_buffers [list $buffer]
+        estimate_parasitics -placement
+        break
+    }
 }
 puts [format "cts: ring_clk mean %.1f ps after %d delay buffers, clk mean %.1f ps" \
     [mean_clock_arrival ring_clk ss] $stage [mean_clock_arrival clk ss]]

@@ -60,6 +60,22 @@ if {[info exists ::env(CLOCK_TRUNK_TARGET_PS)] && $::env(CLOCK_TRUNK_TARGET_PS) 
         set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {($core_top - 2 * 270) / double($dbu)}]]
     }
 
+    # the root buffer first takes the size, of those in CLOCK_ROOT_SIZES, that brings the mean nearest
+    # to the target, where they are set; a step of a few ps, against the 8 ps or more of a trunk buffer
+    if {[info exists ::env(CLOCK_ROOT_SIZES)] && $::env(CLOCK_ROOT_SIZES) ne ""} {
+        set best {}
+        foreach size $::env(CLOCK_ROOT_SIZES) {
+            replace_cell [$root getName] ${size}_ASAP7_75t_L
+            set error [expr {abs([mean_clock_arrival clk ss] - $trunk_target)}]
+            if {$best eq "" || $error < [lindex $best 0]} {
+                set best [list $error $size]
+            }
+        }
+        replace_cell [$root getName] [lindex $best 1]_ASAP7_75t_L
+        set_dont_touch [get_cells [$root getName]]
+        puts [format "eco: clk root %s %s, mean %.1f ps" [$root getName] [lindex $best 1] [mean_clock_arrival clk ss]]
+    }
+
     # a buffer is added while the mean stays short of the target, each of the size that brings the
     # mean nearest to it, and none once the nearest of them would leave the mean further off
     set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}

@@ -1,5 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
-set lef_file build/views/shale_blc.lef
+set lef_file build/views/$::env(DESIGN_TOP).lef
 if {[info exists ::env(VIEW_LEF)]} {
     set lef_file $::env(VIEW_LEF)
 }
@@ -17,7 +17,7 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
 # signal pins of the abstract, each on the side of the outline nearest to its shape; a pin away
 # from the edge sits under the obstruction
-set master [[ord::get_db] findMaster shale_blc]
+set master [[ord::get_db] findMaster $::env(DESIGN_TOP)]
 set scale [[ord::get_db_tech] getDbUnitsPerMicron]
 set width [$master getWidth]
 set height [$master getHeight]
@@ -61,7 +61,7 @@ foreach copy $copies {
         lappend ports "    [dict get $directions $name] $range${copy}_$name"
         lappend connections "        .$name\(${copy}_$name\)"
     }
-    lappend body "    shale_blc u_blc_$copy (\n[join $connections ",\n"]\n    );"
+    lappend body "    $::env(DESIGN_TOP) u_blc_$copy (\n[join $connections ",\n"]\n    );"
 }
 set channel [open $out_dir/parent.v w]
 puts $channel "module shale_blc_parent_route (\n[join $ports ",\n"]\n);\n\n[join $body \n\n]\n\nendmodule"

@@ -1,4 +1,7 @@
 set top shale_blc
+if {[info exists ::env(DESIGN_TOP)]} {
+    set top $::env(DESIGN_TOP)
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set lef_dir $platform/lef
@@ -58,7 +61,7 @@ proc load_design {stage} {
         foreach sram $sram_masters {
             read_lef $lef_dir/$sram.lef
         }
-        read_verilog build/synth/$top.v
+        read_verilog build/synth/shale_blc.v
         link_design $top
     } else {
         read_db build/$stage.odb

@@ -29,4 +29,4 @@ foreach sram {fakeram7_256x32 fakeregfile_64x64 fakeram_256x64} {
 }
 
 read_db build/final.odb
-read_spef build/views/shale_blc_$corner.spef
+read_spef build/views/$::env(DESIGN_TOP)_$corner.spef

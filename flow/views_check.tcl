@@ -31,20 +31,20 @@ if {$side eq "block"} {
     set platform $::env(FLOW_HOME)/platforms/asap7
     define_corners $corner
     read_lef $platform/lef/asap7_tech_1x_201209.lef
-    read_lef build/views/shale_blc.lef
+    read_lef build/views/$::env(DESIGN_TOP).lef
     # the kit's cell LEF for its row site alone, which the floorplan needs
     read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-    read_liberty build/views/shale_blc_$corner.lib
+    read_liberty build/views/$::env(DESIGN_TOP)_$corner.lib
     read_verilog build/views_work/parent.v
     link_design shale_blc_parent
 
-    set master [[ord::get_db] findMaster shale_blc]
+    set master [[ord::get_db] findMaster $::env(DESIGN_TOP)]
     set scale [[ord::get_db_tech] getDbUnitsPerMicron]
     set outline [list 0 0 [expr {[$master getWidth] / double($scale)}] [expr {[$master getHeight] / double($scale)}]]
     initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
     place_inst -name u_blc -location {0 0} -status FIXED
 
-    set sdc_file build/views/shale_blc_func_$corner.sdc
+    set sdc_file build/views/$::env(DESIGN_TOP)_func_$corner.sdc
     if {[info exists ::env(VIEW_SDC)]} {
         set sdc_file $::env(VIEW_SDC)
     }

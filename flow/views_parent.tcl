@@ -1,12 +1,12 @@
 set_thread_count 4
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef build/views/shale_blc.lef
+read_lef build/views/$::env(DESIGN_TOP).lef
 
 # parent netlist, each signal pin of the block tied to a parent port of the same name
 set widths {}
 set directions {}
-foreach mterm [[[ord::get_db] findMaster shale_blc] getMTerms] {
+foreach mterm [[[ord::get_db] findMaster $::env(DESIGN_TOP)] getMTerms] {
     if {[$mterm getSigType] in {POWER GROUND}} {
         continue
     }
@@ -30,14 +30,14 @@ foreach name [lsort [dict keys $widths]] {
 }
 set channel [open build/views_work/parent.v w]
 puts $channel "module shale_blc_parent (\n[join $ports ",\n"]\n);\n"
-puts $channel "    shale_blc u_blc (\n[join $connections ",\n"]\n    );\n\nendmodule"
+puts $channel "    $::env(DESIGN_TOP) u_blc (\n[join $connections ",\n"]\n    );\n\nendmodule"
 close $channel
 
 # the model at every corner
 set corners {ss tt ff}
 define_corners {*}$corners
 foreach corner $corners {
-    read_liberty -corner $corner build/views/shale_blc_$corner.lib
+    read_liberty -corner $corner build/views/$::env(DESIGN_TOP)_$corner.lib
 }
 read_verilog build/views_work/parent.v
 link_design shale_blc_parent
@@ -58,7 +58,7 @@ foreach corner $corners {
             report_clock_latency -include_internal_latency -scene $corner -clock $clock -digits 3
         }
         if {![regexp {rise -> rise\n.*?\n\s*([-\d.]+)\s+([-\d.]+) latency\n} $text -> early late]} {
-            error "views_parent: no clock tree path of $clock in shale_blc_$corner.lib"
+            error "views_parent: no clock tree path of $clock in $::env(DESIGN_TOP)_$corner.lib"
         }
         dict set insertion $corner $clock [list $early $late]
         puts [format "views_parent: %s insertion at %s %.1f to %.1f ps" $clock [string toupper $corner] $early $late]
@@ -95,7 +95,7 @@ foreach mode {func shift} {
 
         # read back through the timer
         read_sdc build/views_work/${mode}_${corner}_io.sdc
-        write_sdc build/views_work/shale_blc_${mode}_$corner.sdc
+        write_sdc build/views_work/$::env(DESIGN_TOP)_${mode}_$corner.sdc
         link_design shale_blc_parent
     }
 }

@@ -1,6 +1,6 @@
 set_thread_count 4
 read_db build/final.odb
-set lef_file build/views/shale_blc.lef
+set lef_file build/views/$::env(DESIGN_TOP).lef
 if {[info exists ::env(VIEW_LEF)]} {
     set lef_file $::env(VIEW_LEF)
 }

@@ -33,13 +33,13 @@ if {$side eq "block"} {
     set platform $::env(FLOW_HOME)/platforms/asap7
     define_corners $corner
     read_lef $platform/lef/asap7_tech_1x_201209.lef
-    read_lef build/views/shale_blc.lef
+    read_lef build/views/$::env(DESIGN_TOP).lef
     read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-    read_liberty build/views/shale_blc_shift_$corner.lib
+    read_liberty build/views/$::env(DESIGN_TOP)_shift_$corner.lib
     read_verilog build/views_work/parent.v
     link_design shale_blc_parent
 
-    set master [[ord::get_db] findMaster shale_blc]
+    set master [[ord::get_db] findMaster $::env(DESIGN_TOP)]
     set scale [[ord::get_db_tech] getDbUnitsPerMicron]
     set outline [list 0 0 [expr {[$master getWidth] / double($scale)}] [expr {[$master getHeight] / double($scale)}]]
     initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
@@ -47,7 +47,7 @@ if {$side eq "block"} {
 
     # The parent's shift files take their virtual clock latency from the functional model, so
     # the shift model's own clock tree path is printed beside it.
-    set sdc_file build/views/shale_blc_shift_$corner.sdc
+    set sdc_file build/views/$::env(DESIGN_TOP)_shift_$corner.sdc
     if {[info exists ::env(VIEW_SDC)]} {
         set sdc_file $::env(VIEW_SDC)
     }
@@ -61,7 +61,7 @@ if {$side eq "block"} {
             report_clock_latency -include_internal_latency -clock $clock -digits 3
         }
         if {![regexp {rise -> rise\n.*?\n\s*([-\d.]+)\s+([-\d.]+) latency\n} $text -> early late]} {
-            error "views_shift_check: no clock tree path of $clock in shale_blc_shift_$corner.lib"
+            error "views_shift_check: no clock tree path of $clock in $::env(DESIGN_TOP)_shift_$corner.lib"
         }
         set latency {}
         foreach bound {min max} {
