@@ -1,5 +1,8 @@
 # run from the repository root: gatesyn tools/synth.tcl
 set top shale_blc
+if {[info exists ::env(DESIGN_TOP)]} {
+    set top $::env(DESIGN_TOP)
+}
 set out build/synth
 set rtl_dir $out/rtl
 set rtl_files [lsort [glob $rtl_dir/*.v]]
@@ -42,5 +45,5 @@ synthesize -stages $out/stages
 
 report_results
 report_cell_usage -flat
-write_netlist -flat $out/$top.v
+write_netlist -flat $out/shale_blc.v
 write_register_record -flat $out/registers.tsv

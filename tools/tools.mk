@@ -7,6 +7,7 @@ EQUIV := eqcheck
 # simulator command lines of the own checks, on the RTL and on a netlist with the kit's cell models
 SIM_TOP := --top-module
 SIM_INCLUDE := +incdir+
+SIM_DEFINE := +define+
 RTL_SIM = $(SIM) --threads $(SIM_THREADS) $(SIM_INCLUDE)rtl $(RTL_SOURCES) $(RTL_MODELS)
 GATE_SIM = $(SIM) --threads $(SIM_THREADS) +nospecify -f $(CHECK_DIR)/cells.f $(MEMORY_MODELS)
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
@@ -55,11 +56,11 @@ build/stamps/equivalence.sha: build/placed.v build/synth/shale_blc.v tools/eqche
 
 build/equivalence/pass: build/stamps/equivalence.sha
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH) ref --top shale_blc $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	$(SYNTH) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 		-I build/synth/rtl -o $(EQUIV_DIR)/in/ref.v build/synth/rtl/*.v > $(EQUIV_DIR)/ref.log 2>&1 || { cat $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 tools/drop_port.py build/placed.v $(EQUIV_DIR)/in/net.v scan_out
 	cp -r $(realpath build/synth/stages) $(EQUIV_DIR)/in/stages
-	sed -e "s|@LIBS@|$(subst $(space),'$(comma) ',$(strip $(EQUIV_LIBS)))|" tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	sed -e "s|@LIBS@|$(subst $(space),'$(comma) ',$(strip $(EQUIV_LIBS)))|" -e "s|@TOP@|$(DESIGN_TOP)|" tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -3 $(EQUIV_DIR)/run.log; exit $$status
 	touch $@
 
@@ -68,11 +69,11 @@ build/equivalence/pass: build/stamps/equivalence.sha
 ECO_SYNTH = build/eco1/tree/build/synth
 define eco_proof
 	rm -rf $(1) && mkdir -p $(1)/in
-	$(SYNTH) ref --top shale_blc $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	$(SYNTH) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 		-I $(ECO_SYNTH)/rtl -o $(1)/in/ref.v $(ECO_SYNTH)/rtl/*.v > $(1)/ref.log 2>&1 || { cat $(1)/ref.log; exit 1; }
 	python3 tools/drop_port.py $(2) $(1)/in/net.v scan_out
 	cp -r $(realpath $(3)) $(1)/in/stages
-	sed -e "s|@LIBS@|$(subst $(space),'$(comma) ',$(strip $(EQUIV_LIBS)))|" tools/eqcheck.yaml > $(1)/job.yaml
+	sed -e "s|@LIBS@|$(subst $(space),'$(comma) ',$(strip $(EQUIV_LIBS)))|" -e "s|@TOP@|$(DESIGN_TOP)|" tools/eqcheck.yaml > $(1)/job.yaml
 	cd $(1) && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > status; }
 	tail -3 $(1)/run.log
 endef
@@ -107,11 +108,11 @@ build/eco1/equivalence/pass: build/stamps/eco1_equivalence.sha
 # the exit status is left in $(1)/status
 define rtl_proof
 	rm -rf $(1) && mkdir -p $(1)/in
-	$(SYNTH) ref --top shale_blc $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	$(SYNTH) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 		-I $(4)/rtl -o $(1)/in/ref.v $(4)/rtl/*.v > $(1)/ref.log 2>&1 || { cat $(1)/ref.log; exit 1; }
 	python3 tools/drop_port.py $(2) $(1)/in/net.v scan_out
 	cp -r $(realpath $(3)) $(1)/in/stages
-	sed -e "s|@LIBS@|$(subst $(space),'$(comma) ',$(strip $(EQUIV_LIBS)))|" $(5) tools/eqcheck.yaml > $(1)/job.yaml
+	sed -e "s|@LIBS@|$(subst $(space),'$(comma) ',$(strip $(EQUIV_LIBS)))|" -e "s|@TOP@|$(DESIGN_TOP)|" $(5) tools/eqcheck.yaml > $(1)/job.yaml
 	cd $(1) && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > status; }
 	tail -3 $(1)/run.log
 endef
