@@ -9,12 +9,42 @@ def = "build/eco2/tree/build/final.def"
 gds = "build/eco2/tree/build/final.gds"
 
 # every base layer, the first metal and the two top ones are those of release 1.3, and so are the pins and
-# the clock tree; only the wires and vias of M2 to M7 may change
+# the clock tree; only the wires and vias of M2 to M7 may change, and the V1 vias of the change's nets on
+# their cells' M1 pins
 [frozen]
 start = "build/spare/tree/build/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1", "M8", "M9", "V8"]
-reason = "a metal-only change: the spare gates that it uses were placed in release 1.3's base, and the change's nets are routed on M2 to M7 alone"
+# the 23 of the 25 nets of the nets_rerouted goal whose M1 wiring the change alters: the bit nets, the
+# select's QN net, the register's old D net, the new nets and the tie nets (runs/r19_eco2_frozen.rst); the
+# other two bit nets, _022046_ and _023084_, take their new V1 via where a tie net's via stood on the same
+# pin, so their M1 wiring shows no change and the check refuses their names
+except = [
+    "_002431_",
+    "_011159_",
+    "_014491_",
+    "_014913_",
+    "_016306_",
+    "_016570_",
+    "_020839_",
+    "_020840_",
+    "_022047_",
+    "_022922_",
+    "_022923_",
+    "_023083_",
+    "eco2_lit_0",
+    "eco2_lit_1",
+    "eco2_unity",
+    "eco2_zero_0",
+    "eco2_zero_1",
+    "eco2_zero_2",
+    "eco2_zero_3",
+    "spare_c002_tie_0_net",
+    "spare_c002_tie_1_net",
+    "spare_c061_tie_0_net",
+    "spare_c061_tie_1_net",
+]
+reason = "a metal-only change: the spare gates that it uses were placed in release 1.3's base, and the change's nets are routed on M2 to M7 alone. Every ASAP7 cell pin is on M1, so each pin that the change joins to a net or takes from one gains or loses a V1 via, whose M1 enclosure lies inside the pin; those vias are M1 wiring of the listed nets. The merged M1, M8, V8 and M9 masks of the two layouts are compared whole by make eco2-masks"
 
 [[goal]]
 figure = "cells_added"
