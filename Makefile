@@ -19,13 +19,13 @@ PORT_HOLD_FROM ?=
 CLOCK_TRUNK_TARGET_PS ?=
 # where the trunk's buffers stand: at the root buffer, or at the clk pin
 CLOCK_TRUNK_AT ?= root
-# sizes of the tree's root buffer to try before the trunk, if set
-CLOCK_ROOT_SIZES ?=
+# cell of the clk tree's root buffer, if set
+CLOCK_ROOT_CELL ?=
 # spare cells after global placement: the mix of a cluster and the grid's covering radius, if set
 SPARE_MIX ?=
 SPARE_RADIUS_UM ?= 12
 export DESIGN_TOP FLOW_HOME VT_LIST SWAP_VT SWAP_VT_BUDGET SWAP_VT_MARGIN_PS SETUP_MARGIN_PS CLOCK_TRUNK_TARGET_PS FLOORPLAN_FROM PIN_ORDER_FROM \
-	PORT_HOLD_FROM SPARE_MIX SPARE_RADIUS_UM CLOCK_TRUNK_AT CLOCK_ROOT_SIZES
+	PORT_HOLD_FROM SPARE_MIX SPARE_RADIUS_UM CLOCK_TRUNK_AT CLOCK_ROOT_CELL
 STITCH_FROM = $(if $(SPARE_MIX),spares,global_place)
 
 RTL_SOURCES := $(sort $(wildcard rtl/*.v))
@@ -81,7 +81,7 @@ build/stamps/cts.sha: build/placed.odb $(FLOW_SETUP) constraints/shift.sdc flow/
 build/stamps/route.sha: build/cts.odb $(FLOW_SETUP) flow/route.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
 build/stamps/eco.sha: build/route.odb $(FLOW_SETUP) constraints/shift.sdc flow/eco.tcl $(PORT_HOLD_FROM) FORCE
-	$(call stamp,$(PNR_VERSION) $(CLOCK_TRUNK_TARGET_PS)$(if $(filter-out root,$(CLOCK_TRUNK_AT)), $(CLOCK_TRUNK_AT))$(if $(CLOCK_ROOT_SIZES), $(CLOCK_ROOT_SIZES)))
+	$(call stamp,$(PNR_VERSION) $(CLOCK_TRUNK_TARGET_PS)$(if $(filter-out root,$(CLOCK_TRUNK_AT)), $(CLOCK_TRUNK_AT))$(if $(CLOCK_ROOT_CELL), $(CLOCK_ROOT_CELL)))
 build/stamps/final.sha: build/eco.odb $(FLOW_SETUP) flow/finish.tcl FORCE
 	$(call stamp,$(PNR_VERSION))
 

@@ -40,6 +40,15 @@ set cells_before [llength [$block getInsts]]
 # repair on the extracted wires, functional and then shift hold
 global_route -start_incremental
 
+# the root buffer of clk takes the cell CLOCK_ROOT_CELL, where it is set: a step of a few ps, where a
+# trunk buffer adds 8 ps or more
+if {[info exists ::env(CLOCK_ROOT_CELL)] && $::env(CLOCK_ROOT_CELL) ne ""} {
+    set root [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
+    replace_cell [$root getName] $::env(CLOCK_ROOT_CELL)_ASAP7_75t_L
+    set_dont_touch [get_cells [$root getName]]
+    puts [format "eco: clk root %s is %s, mean %.1f ps" [$root getName] $::env(CLOCK_ROOT_CELL) [mean_clock_arrival clk ss]]
+}
+
 # a common trunk between the clk pin and the root of the tree, where a tree target is set: every
 # register shares it, so it moves the mean arrival without adding to the unshared clock paths. It is
 # measured on the extracted wires, and its buffers stand at the root buffer, so the new wires are short,
@@ -58,22 +67,6 @@ if {[info exists ::env(CLOCK_TRUNK_TARGET_PS)] && $::env(CLOCK_TRUNK_TARGET_PS) 
         set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
         set core_top [[$block getCoreArea] yMax]
         set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {($core_top - 2 * 270) / double($dbu)}]]
-    }
-
-    # the root buffer first takes the size, of those in CLOCK_ROOT_SIZES, that brings the mean nearest
-    # to the target, where they are set; a step of a few ps, against the 8 ps or more of a trunk buffer
-    if {[info exists ::env(CLOCK_ROOT_SIZES)] && $::env(CLOCK_ROOT_SIZES) ne ""} {
-        set best {}
-        foreach size $::env(CLOCK_ROOT_SIZES) {
-            replace_cell [$root getName] ${size}_ASAP7_75t_L
-            set error [expr {abs([mean_clock_arrival clk ss] - $trunk_target)}]
-            if {$best eq "" || $error < [lindex $best 0]} {
-                set best [list $error $size]
-            }
-        }
-        replace_cell [$root getName] [lindex $best 1]_ASAP7_75t_L
-        set_dont_touch [get_cells [$root getName]]
-        puts [format "eco: clk root %s %s, mean %.1f ps" [$root getName] [lindex $best 1] [mean_clock_arrival clk ss]]
     }
 
     # a buffer is added while the mean stays short of the target, each of the size that brings the
