@@ -144,31 +144,31 @@ check-latency: build/final.odb build/final.spef flow/check_latency.tcl
 	fi
 	@grep -E '^check_latency: .* FAIL' build/logs/check_latency_bad.log
 
-# the five releases in one call: release 1.0 from the RTL to GDS and its views, release 1.1 as the ECO
+# the six releases in one call: release 1.0 from the RTL to GDS and its views, release 1.1 as the ECO
 # on its final database, release 1.2 from its own synthesis to GDS, release 1.3 as 1.2 with spare cells,
-# and release 1.3.1 as the metal-only change on 1.3's final database, each with its views; then the
-# sign-off runs, the reports, the further checks of 1.1 to 1.3.1, and the own checks of all five.
-# A sign-off run holds 12 to 16 GB here, and two side by side reached 39.4 GB of the machine's 47 GB
-# (run r16), so they run two at a time on seven cores each: 1.0 and 1.1, then 1.2 and 1.3, and then
-# 1.3.1 on five cores beside the reports and the own checks, which read no sign-off result (three jobs
-# of two checks of two threads).
+# release 1.3.1 as the metal-only change on 1.3's final database, and the derivative 1.4 from its own
+# synthesis to GDS, each with its views; then the sign-off runs, the reports, the further checks of 1.1
+# to 1.4, and the own checks of all six. A sign-off run holds 12 to 21 GB here, and two side by side
+# reached 40.8 GB of the machine's 47 GB (run r18), so they run two at a time on seven cores each: 1.0
+# and 1.1, then 1.2 and 1.3, then 1.3.1 and 1.4, and then the reports and the own checks, which read no
+# sign-off result (four jobs of two checks of two threads).
 OWN_CHECKS = check-floorplan check-clock reset-x scan-shift gated-share slvt-share power-ratios
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 7
-SIGNOFF_LAST_JOBS ?= 5
 CHECK_JOBS ?= 2
 CHECK_THREADS ?= 2
 SIGNOFF_FAILED = build/signoff.failed build/eco1/signoff.failed build/grade/signoff.failed build/spare/signoff.failed \
-	build/eco2/signoff.failed
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1 signoff-own checks-1.0 checks-1.1 checks-1.2 \
-	checks-1.3 checks-1.3.1
+	build/eco2/signoff.failed build/cover/signoff.failed
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1 signoff-1.4 signoff-own checks-1.0 checks-1.1 \
+	checks-1.2 checks-1.3 checks-1.3.1 checks-1.4
 signoff: build/final.gds views runs/layout.png eco1-design eco1-views eco1-image grade-design grade-views grade-image \
-		spare-design spare-views spare-image eco2-design eco2-views eco2-image
+		spare-design spare-views spare-image eco2-design eco2-views eco2-image cover-design cover-views cover-image
 	rm -f $(SIGNOFF_FAILED) build/own_checks.failed
 	$(MAKE) --no-print-directory -j 2 signoff-1.0 signoff-1.1
 	$(MAKE) --no-print-directory -j 2 signoff-1.2 signoff-1.3
-	$(MAKE) --no-print-directory -j 2 signoff-1.3.1 signoff-own
-	@failed=0; for release in 1.0:build 1.1:build/eco1 1.2:build/grade 1.3:build/spare 1.3.1:build/eco2; do \
+	$(MAKE) --no-print-directory -j 2 signoff-1.3.1 signoff-1.4
+	$(MAKE) --no-print-directory signoff-own
+	@failed=0; for release in 1.0:build 1.1:build/eco1 1.2:build/grade 1.3:build/spare 1.3.1:build/eco2 1.4:build/cover; do \
 		if [ -e $${release#*:}/signoff.failed ]; then \
 			echo "make signoff: the sign-off run or a further check of release $${release%%:*} failed"; failed=1; \
 		fi; \
@@ -176,8 +176,8 @@ signoff: build/final.gds views runs/layout.png eco1-design eco1-views eco1-image
 	if [ -e build/own_checks.failed ]; then echo "make signoff: an own check failed (see above)"; failed=1; fi; \
 	exit $$failed
 
-# the reports, the further checks of 1.1 to 1.3.1, and the own checks of the five releases side by
-# side; a failure is written down and the rest still runs
+# the reports, the further checks of 1.1 to 1.4, and the own checks of the six releases side by side;
+# a failure is written down and the rest still runs
 signoff-own:
 	$(MAKE) --no-print-directory reports || touch build/signoff.failed
 	$(MAKE) --no-print-directory -k eco1-reports eco1-equivalence eco1-except-check eco1-bench-luma eco1-bench-case \
@@ -188,7 +188,9 @@ signoff-own:
 		|| touch build/spare/signoff.failed
 	$(MAKE) --no-print-directory -k eco2-reports eco2-compare eco2-equivalence eco2-views-check eco2-bench-black \
 		eco2-bench-case eco2-masks || touch build/eco2/signoff.failed
-	$(MAKE) --no-print-directory -k -j 3 checks-1.0 checks-1.1 checks-1.2 checks-1.3 checks-1.3.1 \
+	$(MAKE) --no-print-directory -k cover-reports cover-equivalence cover-views-check cover-population cover-sources \
+		cover-bench-largest cover-bench-case || touch build/cover/signoff.failed
+	$(MAKE) --no-print-directory -k -j 4 checks-1.0 checks-1.1 checks-1.2 checks-1.3 checks-1.3.1 checks-1.4 \
 		|| touch build/own_checks.failed
 
 signoff-1.0:
@@ -207,7 +209,11 @@ signoff-1.3:
 
 signoff-1.3.1:
 	@mkdir -p build/eco2
-	signoff run signoff/shale_blc_eco2.toml -j $(SIGNOFF_LAST_JOBS) $(SIGNOFF_ARGS) || touch build/eco2/signoff.failed
+	signoff run signoff/shale_blc_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/eco2/signoff.failed
+
+signoff-1.4:
+	@mkdir -p build/cover
+	signoff run signoff/shale_blc_cover.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/cover/signoff.failed
 
 checks-1.0:
 	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) SIM_THREADS=$(CHECK_THREADS) CHECK_STAGE=final $(OWN_CHECKS)
@@ -223,6 +229,9 @@ checks-1.3:
 
 checks-1.3.1:
 	$(MAKE) --no-print-directory eco2-checks ECO2_JOBS=$(CHECK_JOBS) CHECK_THREADS=$(CHECK_THREADS)
+
+checks-1.4:
+	$(MAKE) --no-print-directory cover-checks COVER_JOBS=$(CHECK_JOBS) CHECK_THREADS=$(CHECK_THREADS)
 
 # other draws of the sign-off's sampled DRC on a release's final layout, one after another, each with
 # its own seed and folder, and the windows of the die that they covered; a draw without window clips
@@ -270,8 +279,9 @@ check-floorplan: build/placed.def
 
 # continuous integration: the bench under sign-off with coverage and mutants, the flow through
 # placement with its own checks, the proof of the placed netlist and the early sign-off; then the
-# patched bench of release 1.1 on the patched RTL, the locks of 1.2 to 1.3.1, the black-level run of
-# 1.3.1 and its case on the RTL of 1.2, and the early sign-offs of 1.2 and 1.3 on their synthesis
+# patched bench of release 1.1 on the patched RTL, the locks of 1.2 to 1.4, the black-level run of
+# 1.3.1 and its case on the RTL of 1.2, the largest-panel run of 1.4 and its case, and the early
+# sign-offs of 1.2, 1.3 and 1.4 on their synthesis
 .PHONY: ci
 ci:
 	signoff run signoff/shale_blc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci
@@ -287,6 +297,9 @@ ci:
 	signoff run signoff/shale_blc_spare.toml --only lock -j 8 --out build/spare/signoff_lock
 	signoff run signoff/shale_blc_eco2.toml --only lock -j 8 --out build/eco2/signoff_lock
 	$(MAKE) spare-early
+	$(MAKE) cover-design cover-bench-largest cover-bench-case
+	signoff run signoff/shale_blc_cover.toml --only lock -j 8 --out build/cover/signoff_lock
+	$(MAKE) cover-early
 
 # layout picture of the placed design, reduced for the README
 .PHONY: image-placed
@@ -300,3 +313,4 @@ include eco/eco1.mk
 include grade/grade.mk
 include spare/spare.mk
 include eco/eco2.mk
+include cover/cover.mk

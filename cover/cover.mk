@@ -1,0 +1,150 @@
+# release 1.4: shale_blc_cover, the block for the cover-screen pipe, with four grid SRAMs and an outline
+# of its own. A copy of the project with the patches of releases 1.1 and 1.3.1 and then its own is built
+# in its own folder from its own synthesis to GDS, with spare cells in its base as in release 1.3; its
+# sign-off, views and own checks run in the copy.
+COVER_TREE = build/cover/tree
+COVER_OUT = $(COVER_TREE)/build
+COVER_TOP = shale_blc_cover
+COVER_COPIED = $(GRADE_COPIED)
+COVER_INPUTS = $(shell find $(COVER_COPIED) -type f 2>/dev/null | sort)
+COVER_PATCHES = $(ECO_PATCHES) eco/03_black_level.patch eco/04_black_level_bench.patch cover/01_cover_rtl.patch \
+	cover/02_cover_bench.patch
+
+# the design description's hunk of eco/04 carries the grade's period, so the derivative's bench runs
+# come from its own patch
+COVER_DROPPED = eco/04_black_level_bench.patch:a/design.json
+
+COVER_PINS = build/cover/pins_1.0.tcl
+COVER_VARS = DESIGN_TOP=$(COVER_TOP) SPARE_MIX=spare/mix.txt SPARE_RADIUS_UM=13 CLOCK_ROOT_CELL=BUFx12f \
+	PIN_ORDER_FROM=$(abspath $(COVER_PINS)) PANEL_WIDTH=1080 \
+	FLOORPLAN_CHECK_ARGS="--grid-srams 4 --with-spares --pin-order-from $(abspath build/floorplan.def)"
+COVER_MAKE = $(MAKE) --no-print-directory -C $(COVER_TREE) $(COVER_VARS)
+
+.PHONY: cover-tree cover-design cover-synth cover cover-early cover-views cover-views-check cover-views-commit \
+	cover-image cover-reports cover-equivalence cover-checks cover-latency cover-population cover-names \
+	cover-bench-largest cover-bench-case cover-outline
+cover-tree: build/cover/tree.done
+cover-design: build/cover/design.json
+
+build/stamps/cover_tree.sha: $(COVER_INPUTS) $(COVER_PATCHES) cover/cover.mk FORCE
+	$(call stamp,cover)
+
+# copy the project and apply the patches, each without the files that COVER_DROPPED names for it
+define cover_copy
+	mkdir -p $(1)
+	cd $(1) && rm -rf $(COVER_COPIED)
+	cp -r $(COVER_COPIED) $(1)/
+	for patch in $(2); do \
+		drop=$$(echo "$(COVER_DROPPED)" | tr ' ' '\n' | awk -F: -v patch=$$patch '$$1 == patch { print $$2 }'); \
+		awk -v drop="$$drop" '/^--- / { skip = ($$2 == drop) } !skip' $$patch \
+			| patch -d $(1) -p1 --no-backup-if-mismatch || exit 1; \
+	done
+endef
+
+build/cover/tree.done: build/stamps/cover_tree.sha
+	$(call cover_copy,$(COVER_TREE),$(COVER_PATCHES))
+	touch $@
+
+build/cover/design.json: build/cover/tree.done flow/eco_design.py
+	python3 flow/eco_design.py $(COVER_TREE)/design.json $(COVER_TREE) $@
+
+cover-synth: build/cover/tree.done
+	$(COVER_MAKE) synth
+cover: build/cover/tree.done $(COVER_PINS) build/floorplan.def
+	$(COVER_MAKE) build/final.gds
+
+# the signal pins of release 1.0, whose edges and order the derivative keeps
+$(COVER_PINS): build/floorplan.def flow/def_pins.py
+	@mkdir -p $(dir $@)
+	python3 flow/def_pins.py $< $@
+$(COVER_OUT)/final.gds: cover
+
+# the outline's figures from the floorplan stage, for the specification
+cover-outline: cover
+	grep '^floorplan:' $(COVER_OUT)/logs/floorplan.log
+
+cover-early: cover-synth build/cover/design.json
+	signoff run signoff/shale_blc_cover.toml --early $(COVER_OUT)/synth/shale_blc.v -j 8 --out build/cover/early
+
+cover-views: cover
+	$(COVER_MAKE) views views-shift
+
+# the models against the block and the parent routing trial on the abstract, and no name that release
+# 1.3's views give to another object
+cover-views-check: cover-views cover-names
+	$(COVER_MAKE) views-check views-shift-check parent-route
+
+# the views that are committed under views/1.4 and compared by the sign-off's rebuilt check
+COVER_VIEWS = $(COVER_TOP).lef $(foreach corner,ss tt ff shift_ss shift_ff,$(COVER_TOP)_$(corner).lib)
+cover-views-commit: cover-views
+	@mkdir -p views/1.4
+	cp $(addprefix $(COVER_OUT)/views/,$(COVER_VIEWS)) views/1.4/
+
+cover-reports: cover
+	$(COVER_MAKE) reports
+
+# the placed netlist against the copy's own patched RTL
+cover-equivalence: cover
+	$(COVER_MAKE) equivalence
+
+cover-latency: cover
+	$(COVER_MAKE) check-latency
+
+COVER_JOBS ?= 3
+cover-checks: cover
+	$(COVER_MAKE) -k -j $(COVER_JOBS) SIM_THREADS=$(CHECK_THREADS) CHECK_STAGE=final $(OWN_CHECKS) check-latency
+
+# the spare population on the final layout, and three broken copies of it, which must fail
+.PHONY: cover-population
+cover-population: build/cover/reports/spares.txt
+	python3 flow/spare_cases.py --mix spare/mix.txt $(addprefix --lef ,$(SPARE_LEFS)) $(COVER_OUT)/final.def build/cover/cases
+
+build/cover/reports/spares.txt: $(COVER_OUT)/final.gds spare/mix.txt flow/check_spares.py
+	@mkdir -p build/cover/reports
+	python3 flow/check_spares.py --mix spare/mix.txt $(addprefix --lef ,$(SPARE_LEFS)) \
+		--boxes build/cover/reports/clusters.txt $(COVER_OUT)/final.def > $@.new \
+		|| { grep -v -E 'not judged: [^0-9]' $@.new; exit 1; }
+	mv $@.new $@
+	grep -v -E 'not judged: [^0-9]' $@
+
+# the layout picture with the spare clusters outlined
+cover-image: runs/layout_1.4.png
+runs/layout_1.4.png: $(COVER_OUT)/final.gds flow/layout_image.py build/cover/reports/spares.txt
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/layout_image.py --layers $(PLATFORM)/KLayout/asap7.lyp \
+		--mark build/cover/reports/clusters.txt $< $@
+
+# the drop's feed points in the configuration against the final layout's straps, and once against release
+# 1.3's, which must fail
+.PHONY: cover-sources
+cover-sources: $(COVER_OUT)/final.gds flow/power_sources.py
+	@mkdir -p build/cover/reports
+	awk '/^sources\./,/^]/' signoff/shale_blc_cover.toml > build/cover/reports/sources_config.toml
+	python3 flow/power_sources.py $(COVER_OUT)/final.def | diff build/cover/reports/sources_config.toml -
+	@echo "cover-sources: the feed points of signoff/shale_blc_cover.toml are the final layout's"
+	$(call expect_failure,build/cover/cases/sources.log,python3 flow/power_sources.py $(SPARE_OUT)/final.def \
+		| diff build/cover/reports/sources_config.toml -,^[<>] )
+
+# the names in the derivative's views against release 1.3's, where a name in both must be the same object,
+# and then a via of other content and 1.3's library name planted in the derivative's set, which must fail
+COVER_NAMES = python3 flow/view_names.py $(COVER_OUT)/views $(COVER_TOP) $(SPARE_OUT)/views shale_blc
+cover-names: cover-views spare-views flow/view_names.py
+	@mkdir -p build/cover/reports
+	$(COVER_NAMES) > build/cover/reports/names.txt; status=$$?; cat build/cover/reports/names.txt; exit $$status
+	$(call expect_failure,build/cover/cases/names_via.log,$(COVER_NAMES) --plant structure:VIA_VIA12,clash structure VIA_VIA12: content differs)
+	$(call expect_failure,build/cover/cases/names_library.log,$(COVER_NAMES) --plant library:$(COVER_TOP)_ss=shale_blc_ss,clash library shale_blc_ss: in )
+
+# the largest panel on the derivative, with its grid store watched through probes that only the RTL has,
+# bound into the bench from a file of their own, and on a copy whose grid 1 is read from the wrong macros,
+# which must fail
+COVER_BENCH_CASE = build/cover/bench_case
+COVER_LARGEST_RUN = $(RTL_SIM) $(BENCH_SOURCES) tb/grid_probes.sv $(SIM_TOP) shale_blc_tb +test=largest_panel
+cover-bench-largest: build/cover/tree.done
+	$(call simulate,build/cover/bench/largest.log,(cd $(COVER_TREE) && $(COVER_LARGEST_RUN)),BENCH)
+	@grep -E '^FIGURE (grid|macro)' build/cover/bench/largest.log
+
+build/cover/bench_case.done: build/stamps/cover_tree.sha cover/cases/grid1_select.patch
+	$(call cover_copy,$(COVER_BENCH_CASE),$(COVER_PATCHES) cover/cases/grid1_select.patch)
+	touch $@
+
+cover-bench-case: build/cover/bench_case.done
+	$(call expect_failure,build/cover/bench/case.log,(cd $(COVER_BENCH_CASE) && $(COVER_LARGEST_RUN) 2>&1) | $(ECO_PASS_LINE),pixel mismatch in frame 3 )

@@ -1,0 +1,120 @@
+# release 1.4: shale_blc_cover, the block for the cover-screen pipe with four grid SRAMs and an outline of
+# its own, built in build/cover/tree from its own synthesis with spare cells in its base
+include = "signoff/shale_blc_cover.limits.toml"
+design = "build/cover/design.json"
+
+[files]
+synth = "build/cover/tree/build/synth/shale_blc.v"
+def = "build/cover/tree/build/final.def"
+gds = "build/cover/tree/build/final.gds"
+
+# the outline at 52% starting utilization, derived in the specification (Cover-screen derivative)
+[[goal]]
+figure = "die_area_um2"
+min = 23201
+max = 23202
+
+# the tree target: the mean clock arrival at the registers within 5 ps of release 1.1's 231.6 ps at SS
+[[goal]]
+figure = "clock_latency_ns"
+min = 0.2266
+max = 0.2366
+
+[[mode]]
+name = "func"
+sdc = ["build/cover/tree/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/cover/tree/constraints/shift.sdc"]
+
+[power]
+workload = "test=workload"
+from_ns = "activity_start_ns"
+to_ns = "activity_end_ns"
+# the parent level continues each M9 strap across the north and south edges of the block, so every
+# strap is fed at both of its ends; the points are written by flow/power_sources.py from the final
+# layout, and make cover-sources compares them with it
+sources.VDD = [
+    ["M9", 7.076, 0.5], ["M9", 7.076, 119.9], ["M9", 15.076, 0.5], ["M9", 15.076, 119.9],
+    ["M9", 23.076, 0.5], ["M9", 23.076, 119.9], ["M9", 31.076, 0.5], ["M9", 31.076, 119.9],
+    ["M9", 39.076, 0.5], ["M9", 39.076, 119.9], ["M9", 47.076, 0.5], ["M9", 47.076, 119.9],
+    ["M9", 55.076, 0.5], ["M9", 55.076, 119.9], ["M9", 63.076, 0.5], ["M9", 63.076, 119.9],
+    ["M9", 71.076, 0.5], ["M9", 71.076, 119.9], ["M9", 79.076, 0.5], ["M9", 79.076, 119.9],
+    ["M9", 87.076, 0.5], ["M9", 87.076, 119.9], ["M9", 95.076, 0.5], ["M9", 95.076, 119.9],
+    ["M9", 103.076, 0.5], ["M9", 103.076, 119.9], ["M9", 111.076, 0.5], ["M9", 111.076, 119.9],
+    ["M9", 119.076, 0.5], ["M9", 119.076, 119.9], ["M9", 127.076, 0.5], ["M9", 127.076, 119.9],
+    ["M9", 135.076, 0.5], ["M9", 135.076, 119.9], ["M9", 143.076, 0.5], ["M9", 143.076, 119.9],
+    ["M9", 151.076, 0.5], ["M9", 151.076, 119.9], ["M9", 159.076, 0.5], ["M9", 159.076, 119.9],
+    ["M9", 167.076, 0.5], ["M9", 167.076, 119.9], ["M9", 175.076, 0.5], ["M9", 175.076, 119.9],
+    ["M9", 183.076, 0.5], ["M9", 183.076, 119.9],
+]
+sources.VSS = [
+    ["M9", 3.076, 0.5], ["M9", 3.076, 119.9], ["M9", 11.076, 0.5], ["M9", 11.076, 119.9],
+    ["M9", 19.076, 0.5], ["M9", 19.076, 119.9], ["M9", 27.076, 0.5], ["M9", 27.076, 119.9],
+    ["M9", 35.076, 0.5], ["M9", 35.076, 119.9], ["M9", 43.076, 0.5], ["M9", 43.076, 119.9],
+    ["M9", 51.076, 0.5], ["M9", 51.076, 119.9], ["M9", 59.076, 0.5], ["M9", 59.076, 119.9],
+    ["M9", 67.076, 0.5], ["M9", 67.076, 119.9], ["M9", 75.076, 0.5], ["M9", 75.076, 119.9],
+    ["M9", 83.076, 0.5], ["M9", 83.076, 119.9], ["M9", 91.076, 0.5], ["M9", 91.076, 119.9],
+    ["M9", 99.076, 0.5], ["M9", 99.076, 119.9], ["M9", 107.076, 0.5], ["M9", 107.076, 119.9],
+    ["M9", 115.076, 0.5], ["M9", 115.076, 119.9], ["M9", 123.076, 0.5], ["M9", 123.076, 119.9],
+    ["M9", 131.076, 0.5], ["M9", 131.076, 119.9], ["M9", 139.076, 0.5], ["M9", 139.076, 119.9],
+    ["M9", 147.076, 0.5], ["M9", 147.076, 119.9], ["M9", 155.076, 0.5], ["M9", 155.076, 119.9],
+    ["M9", 163.076, 0.5], ["M9", 163.076, 119.9], ["M9", 171.076, 0.5], ["M9", 171.076, 119.9],
+    ["M9", 179.076, 0.5], ["M9", 179.076, 119.9], ["M9", 187.076, 0.5], ["M9", 187.076, 119.9],
+]
+
+[[rebuilt]]
+committed = "views/1.4/shale_blc_cover.lef"
+built = "build/cover/tree/build/views/shale_blc_cover.lef"
+
+[[rebuilt]]
+committed = "views/1.4/shale_blc_cover_*.lib"
+built = "build/cover/tree/build/views/shale_blc_cover_*.lib"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where each scan chain passes from clk flops to ring_clk flops; transparent while clk is low, so the first ring_clk flop takes the value from before the edge whatever the skew between the two trees"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.commit_req"]
+to = ["u_cfg_sync.u_request_sync.stage1"]
+reason = "commit request, ring_clk to clk, four-phase handshake through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.commit_ack"]
+to = ["u_ring_node.u_ack_sync.stage1"]
+reason = "commit acknowledge, clk to ring_clk, four-phase handshake through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.g_curve[*].value", "u_ring_node.g_range[*].value", "u_ring_node.g_spatial[*].value", "u_ring_node.g_kernel[*].value", "u_ring_node.width", "u_ring_node.height", "u_ring_node.ratio"]
+to = ["u_cfg_sync.cfg_*"]
+reason = "staging copy, held still while the commit request is high; the active copy's clock gates open only on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are synchronous and timed against their own clocks at the port budget; each passes two register stages at the port, and the first clears the port handshakes, so the reset scheme's rule that a first stage feeds only the second does not hold by design"
