@@ -35,6 +35,24 @@ shale_blc_1220,setup_slack_ns,0.05788
 shale_blc_1220,synth_cells,50103
 shale_blc_1220,timed_endpoints,43134
 shale_blc_1220,wire_length_um,403637
+shale_blc_cover,bench_activity_end_ns,145795
+shale_blc_cover,bench_activity_start_ns,53291.2
+shale_blc_cover,bench_frame_gap_cycles,21
+shale_blc_cover,bench_gpixels_per_s,1.0623
+shale_blc_cover,bench_latency_cycles,18
+shale_blc_cover,cell_area_um2,8840.5
+shale_blc_cover,core_area_um2,22529.9
+shale_blc_cover,die_area_um2,23201.6
+shale_blc_cover,excepted_endpoints,4543
+shale_blc_cover,exceptions,7
+shale_blc_cover,hold_slack_ns,0.001262
+shale_blc_cover,max_delays_ns,0.941
+shale_blc_cover,period_ns,0.941
+shale_blc_cover,power_mw,51.5754
+shale_blc_cover,setup_slack_ns,0.027368
+shale_blc_cover,synth_cells,48224
+shale_blc_cover,timed_endpoints,42924
+shale_blc_cover,wire_length_um,392565
 shale_blc_eco1,bench_activity_end_ns,145795
 shale_blc_eco1,bench_activity_start_ns,53291.2
 shale_blc_eco1,bench_frame_gap_cycles,21
