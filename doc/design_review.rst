@@ -7,7 +7,9 @@ R2-5, a reading of the first signed-off layout (r05) the cases R3-1 to R3-6, a r
 cases R4-1 to R4-3, a reading of release 1.1 the cases R5-1 to R5-5, and the review of the speed grade at
 1.22 GHz (:doc:`specification`, Speed grade at 1.22 GHz) the cases G-1 to G-4, and the review of the spare
 cells and the metal-only change (:doc:`specification`, Spare cells and Black-level pass-through) the cases
-S-1 to S-4. The table gives each finding, its fix and the test or run that covers it. Bench runs are named by their
+S-1 to S-4, and the review of the cover-screen derivative (:doc:`specification`, Cover-screen derivative) and of release
+1.3.1's frozen layers the cases D-1 to D-5.
+The table gives each finding, its fix and the test or run that covers it. Bench runs are named by their
 ``+test`` argument (see :doc:`verification`).
 
 .. list-table::
@@ -271,3 +273,50 @@ S-1 to S-4. The table gives each finding, its fix and the test or run that cover
        15 um. Cells inside the SRAM channels and halos, where no spare may stand, are counted apart and listed.
      - ``make spare-population`` (worst 11.8 um; the case with a cluster removed fails with 420 cells beyond
        15 um); the 343 channel cells beyond 15 um stay open
+   * - D-1
+     - none
+     - The derivative is built from eco/ without grade/, so the 1.3.1 patch, written for the speed grade's
+       pipeline, would not apply or would give another latency.
+     - No fault: grade/ changes only the period in the constraints and the bench's design description, not the
+       RTL, and every release has a latency of 18 cycles. The derivative leaves grade/ out for that reason, and
+       takes eco/04 without its design-description hunk, which carries the 820 ps argument.
+     - the derivative's copy builds (``make cover-tree``), and its bench reports 18 cycles (``workload``,
+       ``largest_panel``, run r20)
+   * - D-2
+     - medium
+     - With the cells growing 4.5% over the estimate, as release 1.0's did over its first estimate, the die
+       derived at 52% comes to about 24,060 um2, over a ceiling of 24,000 um2, and the 52% rule and the locked
+       ceiling then conflict.
+     - The estimate uses release 1.0's real margin of 1.08 um (a die of about 193.3 x 120.8 um, 23,340 um2), and
+       the locked ceiling is 24,300 um2, about 6% of cell area above the estimate.
+     - the derivative's outline goal ``die_area_um2`` of 23,201 to 23,202 um2 and the locked ceiling of
+       24,300 um2 in its sign-off (die 192.67 x 120.42 um from 48,230 synthesized cells, run r20)
+   * - D-3
+     - medium
+     - Two frames of the largest panel fill grid A, correct from A and fill grid B, so grid B's macros are never
+       read, and its last rows may not be written before the run stops. A select wired as ``g + (w % 2)`` for
+       grid 1, or a fault in the address bits of macros 2 and 3, passes.
+     - At least three frames of the largest panel, each with other content, with the clock running through the
+       last filter tail, so that both grids are written and read; the run also checks every macro's pins and
+       addresses against the map.
+     - ``largest_panel`` (four frames; every macro written at all 224 addresses and read, run r20) and its bad
+       case with grid 1 read from macros g + (w % 2), which fails in frame 3 (``make cover-bench-case``)
+   * - D-4
+     - low
+     - The filter's tail writes the last rows of grid N during the first cycles of frame N+1 while the upsampler
+       reads its first windows from the same two single-port macros, so the plan's "the filter writes the other
+       grid" is wrong there, and with two macros a grid the accesses meet more often.
+     - Release 1.0's rule stands and is stated for the derivative: the filter's write wins and the read is
+       issued again in the next cycle. The largest-panel run must see such a conflict.
+     - ``largest_panel``: fails at zero conflicts and at zero reads that meet a write to the other macro of
+       their grid, and on a read granted against a write (6 and 3 in run r20)
+   * - D-5
+     - low
+     - A ``[frozen]`` exception that lists only the change's new nets fails a correct change on the tie nets and
+       the register's old D net, which lose a V1 landing inside their M1 pin while the M1 mask stays the same.
+     - ``except`` in ``signoff/shale_blc_eco2.toml`` holds exactly the 23 nets whose M1 wiring the change alters,
+       each one of the nets of the ``nets_rerouted`` goal (tie nets and old D net among them); the other two bit
+       nets of the goal take their new via where a tie net's via stood, and the check refuses their names. The
+       own check compares the whole merged M1, M8, M9 and V8 masks of the two layouts.
+     - 1.3.1 sign-off, ``frozen`` with its exception (run r19; the exception of the seven new nets alone fails
+       on 16 changes); ``make eco2-masks`` and its planted M1 square

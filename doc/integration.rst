@@ -86,6 +86,43 @@ Black-level pass-through). Both are drop-ins for release 1.2. The figures of thi
 * The function of 1.3.1: a pixel whose R, G and B are each below 64 leaves unchanged; firmware that relied on
   lifting near-black pixels through the curve must take that into account.
 
+Release 1.4
+-----------
+
+Release 1.4 is a second macro, ``shale_blc_cover``, for the cover-screen pipe (:doc:`specification`, Cover-screen
+derivative). A chip with both macros places ``shale_blc`` (release 1.3.1 or earlier) in the primary pipe and
+``shale_blc_cover`` in the cover-screen pipe. The sections below that give figures of ``shale_blc`` hold for the
+derivative where this section gives none. The figures of this section come from run r20.
+
+* Names: macro, Liberty cell and libraries (``shale_blc_cover_ss`` and so on), GDS top structure and netlist module
+  are ``shale_blc_cover``. ``make cover-names`` compares every name in its views with release 1.3's: 129 GDS
+  structures (standard cells and vias) are shared and identical, and no name is that of another object. The three
+  SRAM masters are abstract in both GDS files and are the kit's.
+* Outline: 192.67 x 120.42 um, the core 1.08 um inside it; the SRAMs stand along the south edge, the row
+  accumulator and window at the west end and the four grid macros in two back-to-back pairs, the band with its
+  channels ending 124.7 um from the west edge.
+* Pins: release 1.0's edges, and on each edge release 1.0's order, spread over the derivative's edges. The pixel
+  inputs are on M4 on the west edge from y = 45.564 to 51.852 um, the outputs on M4 on the east edge from 34.188
+  to 42.444 um, and clocks, resets, ring and scan on M5 on the north edge from x = 1.932 to 190.668 um. The LEF,
+  ``views/1.4/shale_blc_cover.lef``, gives every pin's shape.
+* Supply: 47 M9 straps, 1.6 um wide, from y = 0.08 um to 0.08 um below the north edge; VSS at
+  x = 3.076 + 8k um for k = 0 to 23 and VDD at 7.076 + 8k um for k = 0 to 22. The parent feeds each at both ends,
+  as for ``shale_blc``; the feed points are listed under ``[power]`` in ``signoff/shale_blc_cover.toml``.
+* Clock: the mean arrival of ``clk`` at the registers is 232.2 ps at SS in the sign-off, and 230.9, 170.4 and 136.6 ps at SS, TT and FF in the
+  project's own check, within 5 ps of the tree target of
+  releases 1.1 to 1.3.1 at SS, TT and FF, so the port budgets and the parent's balancing are those of
+  ``shale_blc``. ``ring_clk`` arrives at 218.7 ps at SS.
+* Timing models: ``views/1.4/shale_blc_cover_{ss,tt,ff,shift_ss,shift_ff}.lib``, written from the derivative's own
+  database one corner a session, with the port arcs checked against the block flat (``make cover-views-check``).
+* Power: 51.6 mW at TT in the sign-off, 32.8 mW of it in the SRAMs; of the standard cells' 19.11 mW at
+  full load, half load takes 54.3% and idle 6.9% (``runs/power_ratios_1.4.txt``). The static drop is 1.44% on VDD
+  and 0.93% on VSS with the feed above.
+* Ring: the derivative is a node of the ring like ``shale_blc``; see `Two copies`_, which holds for one copy of
+  each macro.
+* Scan: 16 chains of 649 or 650 flops; the 60 spare flops stand in chain 5.
+* Firmware: ``WIDTH`` and ``HEIGHT`` reset to 1080 and 2520, and a larger value reads back as 1080 or 2520
+  (:doc:`interface`, Cover-screen derivative).
+
 Views
 -----
 

@@ -312,3 +312,30 @@ Requests that meet
    * - ``ring_rst_n`` in the middle of a packet
      - the packet is dropped; the first valid byte after the reset starts a
        new packet
+
+Cover-screen derivative
+-----------------------
+
+The cover-screen derivative ``shale_blc_cover`` (release 1.4) has the ports, timing and register map of the
+block above. Its grid store holds grids for panels of at most 1080 x 2520, so two registers reset to and are
+limited at smaller values (:doc:`specification`, Cover-screen derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - reset
+     - written value limited to
+   * - 0xC8
+     - ``WIDTH``
+     - 1080
+     - 128 to 1080
+   * - 0xC9
+     - ``HEIGHT``
+     - 2520
+     - 160 to 2520
+
+Bits 1 and 0 are cleared as in the block. A setting of 1440 x 3200, or any value above the limits, reads back
+as 1080 x 2520, so no panel can address past the grid store. Every other register and every rule of the ring
+is the block's.

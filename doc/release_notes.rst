@@ -11,9 +11,13 @@ and by the commit that records that run.
      - signed-off run
      - run made at commit
      - recorded by commit
+   * - 1.4
+     - r20, in the development build (SIGNOFF PASS); the clean run is to come
+     - 5bb5b08
+     -
    * - 1.3.1
-     - not signed off (r18: SIGNOFF OPEN)
-     - fb73f92
+     - r19, in the development build (SIGNOFF PASS); the clean run is to come
+     - 188be6d
      -
    * - 1.3
      - r18
@@ -32,6 +36,69 @@ and by the commit that records that run.
      - 9d0fd91
      - 7131461
 
+Release 1.4
+-----------
+
+Release 1.4 is ``shale_blc_cover``, a derivative macro for the cover-screen pipe, with panels of at most
+1080 x 2520 (:doc:`specification`, Cover-screen derivative). It has the function of release 1.3.1, spare cells in
+its base as in 1.3, and the clock (941 ps), ports, port budgets, latency and every locked limit of release 1.0.
+Its grid store holds four ``fakeram_256x64`` in place of six, ``WIDTH`` and ``HEIGHT`` reset to and are limited at
+1080 and 2520, and its outline, 192.67 x 120.42 um (23,202 um2, 10% under 1.0's), is derived at 52% starting
+utilization from its first synthesis. It is built in ``build/cover/tree`` from its own synthesis to GDS by the same
+scripts and signed off with ``signoff/shale_blc_cover.toml``, which includes the locked
+``signoff/shale_blc_cover.limits.toml``. Macro, top module, Liberty cell and GDS structure are named
+``shale_blc_cover``, and no name in its views names another object in 1.3's views.
+
+Release 1.4 is signed off by run r20, its whole sign-off in the development build at commit 5bb5b08: SIGNOFF
+PASS, 29 checks, and every own check of release 1.3 passed on it, with the names check, the feed-point check and
+the largest-panel run (run record *r20: release 1.4, the cover-screen derivative*). A clean clone of that commit
+rebuilt its layout byte for byte. No single ``make signoff`` in a clean clone has yet signed off it with the other
+five configurations.
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value (run r20)
+   * - setup at SS, func and shift
+     - +27.4 ps, +4,731.1 ps
+   * - hold at FF
+     - +1.3 ps (to a grid SRAM data pin), output ports +51.6 ps
+   * - throughput, latency
+     - 1.062 Gpixel/s (at least 1.06), 18 cycles
+   * - clock: sign-off mean; own check at SS, TT, FF; insertion and skew at SS
+     - 232.2 ps; 230.9, 170.4, 136.6 ps; 245.5 ps and 27.0 ps
+   * - outline, starting utilization
+     - 192.67 x 120.42 um (23,202 um2), 51.9% with scan flops and spares
+   * - cells
+     - 48,230 synthesized, 53,670 placed; SLVT 0; gated flops 98.3%
+   * - spares
+     - 60 clusters, 780 spares (1.45% of placed cells), every judged cell within 12.6 um
+   * - power at TT
+     - 51.6 mW (SRAMs 32.8 mW); standard cells 19.11 mW at full load, half load 54.3%, idle 6.9%
+   * - static drop
+     - VDD 1.44%, VSS 0.93%
+   * - scan
+     - 16 chains of 649 or 650 flops, the 60 spare flops in chain 5
+
+Changes for the integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A new macro: its own outline, pins (1.0's edges and order on each edge, spread over the shorter edges), strap
+  places and views under ``views/1.4/``; see :doc:`integration`, Release 1.4.
+* Registers: ``WIDTH`` and ``HEIGHT`` reset to 1080 and 2520 and are limited there (:doc:`interface`,
+  Cover-screen derivative).
+* The 60 spare flops are in one scan chain; the chains hold 649 or 650 flops.
+
+Open items
+~~~~~~~~~~
+
+The clean run of all six configurations. Of the 445 cells inside the SRAM channels and halos, 256 lie more than 15 um from a cluster (up to 49.0 um). The worst hold at FF, 1.3 ps inside the block, rests on the SRAMs' typical timing view. No further DRC draw was made. The open items of 1.3 stay
+open.
+
 Release 1.3.1
 -------------
 
@@ -43,14 +110,17 @@ to M7, no cell was added, removed, moved or resized, and M1, V7, M8, V8 and M9 a
 releases 1.3 and 1.3.1*). The RTL, model and bench change stands as ``eco/03_black_level.patch`` and
 ``eco/04_black_level_bench.patch``, and ``signoff/shale_blc_eco2.toml`` signs it off.
 
-Release 1.3.1 is not signed off. Its sign-off in runs r17 and r18 passed every check but ``frozen``, which failed on one
-item, ``layer/M1``: the check counts the 23 V1 vias that the change lands on the cells' M1 pins, or takes off
-them, as changes on M1. Every ASAP7 cell pin is on M1, so no spare can be rewired without such vias, and the
-router placed each via's M1 enclosure inside its pin, so the merged M1 mask is 1.3's. The item stands in
-``signoff/pending`` as a tool item, which makes the verdict SIGNOFF OPEN, and ``make eco2-masks`` stands in
-for it; run r18, one ``make signoff`` in a clean clone of commit fb73f92, gave SIGNOFF OPEN. Every other figure of the sign-off is 1.3's: setup at SS +39.4 ps, hold at FF +7.0 ps, clock latency
-234.3 ps, power 69.44 mW; ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` are 0 and
-``nets_rerouted`` is 25, the bound.
+Release 1.3.1 is signed off by run r19, its whole sign-off in the development build on the layout of run r18
+(final DEF equal byte for byte): SIGNOFF PASS, 31 checks (run record *r19: release 1.3.1 under the frozen
+exception*). Runs r17 and r18 had ended SIGNOFF OPEN on one item of ``frozen``, ``layer/M1``, which then stood in
+``signoff/pending`` as a tool item; that row was wrong. A frozen layer is the wiring on it, vias included, and the
+change lands V1 vias on the M1 pins that it rewires, or takes them off, on 23 nets. These nets are now listed under
+``except`` in ``signoff/shale_blc_eco2.toml``, each one of the 25 nets of the ``nets_rerouted`` goal; the other two
+bit nets took their new via where a tie net's via stood and show no change. ``make eco2-masks`` still compares the
+whole merged M1, M8, V8 and M9 masks with 1.3's. Every figure of the sign-off is 1.3's: setup at SS +39.4 ps, hold
+at FF +7.0 ps, clock latency 234.3 ps, power 69.44 mW; ``cells_added``, ``cells_removed``, ``cells_moved`` and
+``cells_resized`` are 0 and ``nets_rerouted`` is 25, the bound. No single ``make signoff`` in a clean clone has yet
+signed off 1.3.1.
 
 Changes for the integrator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -62,8 +132,8 @@ Changes for the integrator
 Open items
 ~~~~~~~~~~
 
-The ``frozen`` item ``layer/M1`` of the sign-off (above). The sampled DRC has covered 117 of 273 windows in
-three draws, six of the 20 windows that the change touches. The open items of 1.3 stay open.
+The clean run of all six configurations. The sampled DRC has covered 117 of 273 windows in three draws, six of
+the 20 windows that the change touches. The open items of 1.3 stay open.
 
 Release 1.3
 -----------

@@ -802,3 +802,131 @@ loads), the old net at the register's D (its load removed), the seven new nets, 
 clusters (loads removed): 25 nets. They are routed alone on M2 to M7, with every other net, the clock nets
 included, held as special wiring with its present shapes (``flow/eco_route.tcl``), and their wiring is spliced
 into the rewired DEF (``flow/def_splice.py``). No cell is added, removed, moved or resized.
+
+Cover-screen derivative (release 1.4)
+-------------------------------------
+
+The display processor's second pipe drives the cover screen, with panels of at most 1080 x 2520 at 120 Hz.
+Its copy of the block is a derivative macro, ``shale_blc_cover``: the block with the function of release
+1.3.1, its grid store cut from six SRAMs to four, spare cells in its base as in release 1.3, and an outline
+of its own, sized at 52% utilization by the rule of `Sizes and margins`_. The clock (941 ps), ports, port
+budgets, latency (18 cycles), throughput and every locked limit of release 1.0 stand, with a die-area
+ceiling of 24,300 um2 in place of release 1.0's outline. Macro, top module, Liberty cell and GDS top structure
+are named ``shale_blc_cover``, and no name in its views is that of another object in release 1.3's views, so
+both macros can stand in one chip. Nothing of it is pin-compatible with releases 1.0 to 1.3.1.
+
+Build. The derivative is built in a copy of the project with the patches of eco/ (releases 1.1 and 1.3.1; the
+design description's hunk of ``eco/04`` is left out, since it carries the 820 ps argument of the speed grade)
+and then its own: ``cover/01_cover_rtl.patch`` (RTL) and ``cover/02_cover_bench.patch`` (model, bench and
+design description). grade/ is left out because it sets only the 820 ps period. The layout runs the same
+scripts and stages as the block, with the top's name, the spare mix and the pin order as settings
+(``cover/cover.mk``).
+
+Panel. Width 128 to 1080 and height 160 to 2520 pixels, multiples of 4. ``WIDTH`` and ``HEIGHT`` reset to
+1080 and 2520 and are limited to these ranges when written, so a 1440 x 3200 setting reads back as
+1080 x 2520 and no panel addresses past the grid (:doc:`interface`, Cover-screen derivative). The statistics
+branch keeps its counter widths, since the largest grid still needs 6-bit columns and 7-bit rows, and the row
+accumulator and window memory are those of the block.
+
+Grid store. A grid of at most 34 x 79 = 2,686 cells takes 448 words of six cells. Each grid lies in two
+``fakeram_256x64``: word w of grid g is in macro ``2g + (w % 2)`` at address ``w / 2`` (0 to 223), so four
+grid SRAMs serve both grids. The macro index within a grid is one bit, stepped with the word count. A new
+window column needs four cells in four grid rows, so at most four words, which can all fall in one macro: four
+reads in the 32 cycles between columns. The next line's first window needs at most eight words, read during
+the current line. Both leave most read slots free.
+
+The filter's tail writes the last rows of grid N during the first cycles of frame N+1 (up to 2,590 cycles after
+a frame's last pixel at 1080 x 2520), while the upsampler reads the first windows of that frame from the same
+two macros. With two macros a grid, such a write and read meet in one macro with a chance of one in two rather
+than one in three. The rule of `Grid store`_ stands: the filter's write wins and the read is issued again in
+the next cycle. The run ``largest_panel`` streams four frames of 1080 x 2520, each with other content and
+pauses of 0, 37 and 74 cycles before frames 2 to 4, with the clock running through the last tail; it fails
+at zero such conflicts, on a read granted against a write or held off without one, on a macro select or address
+that differs from the map above, and on any macro or address in use that is never written or read.
+
+Outline. The core area is the synthesized cell area with every flop counted as its scan twin, plus the spare
+population, plus the SRAMs, divided by 0.52, with the aspect ratio, margin and rounding of release 1.0. The
+spare stage places its clusters on the grid of `Spare cells (release 1.3)`_ over that core, so the floorplan
+counts them on the same grid and sizes the core again until the count holds still (two rounds). The first
+synthesis of the derivative gives 48,230 cells, 10,331 of them flops (run r20).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - standard cells
+     - 8,180.5 um2
+     - synthesized cells, each DFFHQN counted as the SDFH that replaces it
+   * - spares
+     - 115.5 um2
+     - 60 clusters of 1.925 um2 (13 spares and two ties)
+   * - SRAMs
+     - 3,394.2 um2
+     - one 8.36 x 42 um, one 8.36 x 28 um and four 16.72 x 42 um
+   * - core
+     - 190.51 x 118.26 um
+     - 22,530 um2, 51.9% utilization
+   * - margin
+     - 1.08 um
+     - as in release 1.0
+   * - die
+     - 192.67 x 120.42 um
+     - 23,201.6 um2, aspect 1.600; 10.0% under release 1.0's 25,766 um2 and under the ceiling of 24,300 um2
+
+The die is the sign-off goal ``die_area_um2`` of 23,201 to 23,202 um2 in ``signoff/shale_blc_cover.toml``.
+
+Floorplan. The six SRAMs stand along the south edge in release 1.0's order: the row accumulator and the window
+at the west end, then two back-to-back grid pairs, with four 10 um channels. The band, its last channel included, ends
+124.7 um from the die's west edge, so the rows east of it are about 67 um wide. Pins keep release 1.0's
+edges and, on each edge, release 1.0's order: each pin's place along its edge is scaled to the derivative's
+edge and taken to the nearest free track past the pin before it (``PIN_ORDER_FROM``). The supply grid follows
+release 1.0's rules: M9 straps 1.6 um wide, VSS at x = 3.076 + 8k um for k = 0 to 23 and VDD at 7.076 + 8k um
+for k = 0 to 22, fed at both ends by the parent, and M8 straps over the SRAMs' supply pins. These strap places are part of
+the derivative's interface and are the feed points of its sign-off (written by ``flow/power_sources.py``).
+
+Spares. The mix of release 1.3 on a triangular grid of covering radius 13 um: at release 1.3's 12 um, the
+smaller die, whose SRAM band leaves more keep-out edges, took 68 clusters (19 at the edges) and 1.65% of the
+placed cells, over the 1.5% of release 1.3's population. At 13 um the population is 60 clusters (45 on the grid
+and 15 at the edges), 780 spares and 120 ties, 1.45% of the placed cells, and every judged cell lies within
+12.6 um of a cluster (run r20).
+
+Tree. The tree target of releases 1.2 and 1.3 stands, since the cover pipe's scaler and compressor are copies
+of the primary pipe's: the mean clock arrival at the registers within 5 ps of 231.6, 171.2 and 137.7 ps at SS,
+TT and FF, the sign-off goal on ``clock_latency_ns`` of 0.2266 to 0.2366 ns, insertion at most 350 ps and skew
+at most 80 ps at SS. The smaller die gives a shorter tree: 226.3 ps at SS at the registers with release 1.0's
+flow. A trunk buffer at the ``clk`` pin, the finest step of release 1.3's trunk, adds about 9.5 ps: in the first
+layout it left the mean at 235.7 ps in the project's check and 237.0 ps in the sign-off, over the goal's
+236.6 ps. The routed stage therefore sets the cell of the tree's root buffer instead (``CLOCK_ROOT_CELL``), with no
+trunk. Exchanging the root cell moves its pins, so the ``clk`` net and the root's output net are routed again,
+which adds about 4.7 ps to what the stage reads before the routing. The cells tried on the derivative's routed
+database, each carried to the final layout (run r20), gave at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - root cell
+     - mean arrival at the registers, final layout (ps)
+   * - BUFx16f (the tree builder's)
+     - 226.3
+   * - BUFx12f
+     - 230.9
+   * - BUFx24
+     - 234.6
+   * - BUFx10
+     - 237.1
+   * - BUFx12
+     - 237.4
+   * - BUFx8
+     - 244.0
+
+The derivative takes BUFx12f: 230.9, 170.4 and 136.6 ps at SS, TT and FF. In the first layout the delay buffers
+that bring ``ring_clk`` up to ``clk`` also took it to 243.8 ps, 10 ps past ``clk``, and the sign-off's
+``clock_latency_ns``, the later of the two clocks' means, read 243.7 ps. A delay buffer that takes ``ring_clk``
+past the mean of ``clk`` is now taken out again, which leaves ``ring_clk`` at 219.7 ps at the tree stage. No earlier
+release's tree changes, since in none of them did ``ring_clk`` pass ``clk``.
+
+Budgets. Four SRAMs draw 4 mW less than six for static drop. The standard cells are packed a little tighter than
+in release 1.0, because the channels shrink less than the die. The power ratios, the gated-flop share and the
+SLVT share are measured again on the routed derivative.

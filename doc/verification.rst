@@ -110,11 +110,42 @@ scratch copy. The edges of a frame are dark only because 128 and 160 are multipl
 The proof of the 1.3.1 netlist against the patched RTL is ``make eco2-equivalence``; the proof that names the
 changed register is described in ``tools/README.rst``.
 
+Cover-screen derivative (release 1.4)
+-------------------------------------
+
+The derivative's bench and model come from ``cover/02_cover_bench.patch``: the bench instantiates
+``shale_blc_cover``, the model and bench reset ``WIDTH`` and ``HEIGHT`` to 1080 and 2520 and limit them there, and
+the register run writes 1084 and 2524 (and 1440 and 3200) and reads back 1080 and 2520. Every run of release
+1.3.1 runs on the derivative at 941 ps and is listed in its design description.
+
+``make cover-bench-largest`` runs ``largest_panel`` on the derivative's RTL. It streams four frames of 1080 x 2520,
+each with other content, with pauses of 0, 37 and 74 cycles before frames 2 to 4 and 8,192 idle cycles after the
+last, so that the last filter tail ends and frame 4 reads all of frame 3's grid. Every pixel is compared with the
+model. Through probes of the grid store, which only the RTL has (``tb/grid_probes.sv``, bound into the bench
+for this run alone, since the sign-off's bench may not reach inside the design), it checks in
+every cycle that each macro's enable, write and address follow the map of :doc:`specification`, Cover-screen
+derivative, that a read is held off exactly when a write takes its macro and is issued again unchanged in the next
+cycle, and it fails at zero such conflicts, at zero reads that meet a write to the other macro of their grid, and
+on any macro or address 0 to 223 that is never written or read. In run r20 it saw 6 conflicts and 3 such reads,
+and every macro was written 500 times at all 224 addresses (16 s on four threads).
+
+``make cover-bench-case`` runs it on a copy whose grid store reads grid 1 from macro g + (w % 2) in place of
+2g + (w % 2) (``cover/cases/grid1_select.patch``), and requires a pixel mismatch in frame 3, the first frame
+corrected with grid 1. A select that wires grid 1 as g + (w % 2) for writes and reads alike makes the grids share
+a macro, and eleven of the twelve other runs catch it too. Eight of the twelve also catch the read-only fault;
+``clk_reset``, ``both_resets``, ``half_load`` and ``idle`` pass on it. With back-to-back frames alone, no read met
+a write to the other macro of its grid, and a ``write_blocks`` that ignored the macro passed; the pauses were
+picked to catch it.
+
 Known weaknesses
 ----------------
 
 * The frames are small: no run covers a 1440-wide or a 3200-line panel. The model alone was compared with an
-  independent calculation at full size with a flat curve.
+  independent calculation at full size with a flat curve. The derivative's ``largest_panel`` covers its largest
+  panel, 1080 x 2520, against the same model; nothing independent checked the model at that size.
+* ``largest_panel`` needs the grid store's names in the RTL (a rename stops it compiling), and its pauses were
+  picked from a sweep: a change to the filter's timing can bring its conflict counts to zero, and the run then
+  fails until they are picked again. Frame 4's grid is written in full but not read back.
 * The model loads a commit at the next frame's first pixel, while the hardware loads it in the gap. The bench
   therefore never resets a domain between a confirmed commit and the next frame.
 * The sweep of ring resets through a commit handshake commits the values already active, so it detects a torn

@@ -277,3 +277,32 @@ areas are those of the floorplan (the core is the die less the 1.08 um supply ri
      - 25,058
      - 25,766
      - :doc:`r18_release_1.3`
+   * - r19
+     - 188be6d
+     - release 1.3.1 on r18's layout with the ``[frozen]`` exception of 23 nets, development build:
+       ``--only frozen`` PASS, the seven new nets alone FAIL, whole sign-off SIGNOFF PASS (31 checks)
+     - +39.4
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 9,152
+     - 4,799
+     - 25,058
+     - 25,766
+     - :doc:`r19_eco2_frozen`
+   * - r20
+     - 5bb5b08
+     - release 1.4, ``shale_blc_cover``, development build: five layouts (spare radius, pin order, ``ring_clk``
+       delay, clock root cell), SIGNOFF PASS (29 checks) on the last, every own check passed; a clean clone
+       rebuilt its layout and those of 1.0 to 1.3.1 byte for byte
+     - +27.4
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0
+     - 8,841
+     - 3,394
+     - 22,530
+     - 23,202
+     - :doc:`r20_cover`
