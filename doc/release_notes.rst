@@ -12,12 +12,14 @@ and by the commit that records that run.
      - run made at commit
      - recorded by commit
    * - 1.4
-     - r20, in the development build (SIGNOFF PASS); the clean run is to come
+     - r20, in the development build; passed again in r21, the build of a clean clone (the single
+       ``make signoff`` is to come)
      - 5bb5b08
      -
    * - 1.3.1
-     - r19, in the development build (SIGNOFF PASS); the clean run is to come
-     - 188be6d
+     - r19, in the development build; passed again in r21, the build of a clean clone (the single
+       ``make signoff`` is to come)
+     - 188be6d (r19), 5bb5b08 (r21)
      -
    * - 1.3
      - r18
@@ -52,8 +54,9 @@ scripts and signed off with ``signoff/shale_blc_cover.toml``, which includes the
 Release 1.4 is signed off by run r20, its whole sign-off in the development build at commit 5bb5b08: SIGNOFF
 PASS, 29 checks, and every own check of release 1.3 passed on it, with the names check, the feed-point check and
 the largest-panel run (run record *r20: release 1.4, the cover-screen derivative*). A clean clone of that commit
-rebuilt its layout byte for byte. No single ``make signoff`` in a clean clone has yet signed off it with the other
-five configurations.
+rebuilt its layout byte for byte, and the sign-off passed again in that build, 30 checks with the recorded figures
+(run record *r21*). No single ``make signoff`` in a clean clone has yet signed off it with the other five
+configurations.
 
 Main figures
 ~~~~~~~~~~~~
@@ -119,8 +122,9 @@ change lands V1 vias on the M1 pins that it rewires, or takes them off, on 23 ne
 bit nets took their new via where a tie net's via stood and show no change. ``make eco2-masks`` still compares the
 whole merged M1, M8, V8 and M9 masks with 1.3's. Every figure of the sign-off is 1.3's: setup at SS +39.4 ps, hold
 at FF +7.0 ps, clock latency 234.3 ps, power 69.44 mW; ``cells_added``, ``cells_removed``, ``cells_moved`` and
-``cells_resized`` are 0 and ``nets_rerouted`` is 25, the bound. No single ``make signoff`` in a clean clone has yet
-signed off 1.3.1.
+``cells_resized`` are 0 and ``nets_rerouted`` is 25, the bound. The sign-off passed again, 31 checks, in the build of
+a clean clone of commit 5bb5b08 (run r21). No single ``make signoff`` in a clean clone has yet signed off 1.3.1 with
+the other configurations.
 
 Changes for the integrator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

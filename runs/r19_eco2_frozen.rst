@@ -64,5 +64,6 @@ in r18) and fails on its planted M1 square. It was not run again here, since nei
 Not done
 --------
 
-Release 1.3.1 is signed off by this run in the development build. The clean run, one ``make signoff`` in a clean
-clone with all six configurations, is still to come.
+Release 1.3.1 is signed off by this run in the development build, and its sign-off passed again (31 checks) in the
+build of a clean clone of commit 5bb5b08, whose 1.3.1 DEF equals r18's (run record *r21*). The single
+``make signoff`` of all six configurations in a clean clone is still to come.

@@ -140,5 +140,6 @@ cells, the spare gates and flops, among 56,727 standard cells, fill aside.
 Not done
 --------
 
-No ``make signoff`` in a clean clone has signed off the six configurations together; release 1.4 is signed off in
-the development build only. No further DRC draw of the derivative was made beyond the sign-off's own sample.
+No ``make signoff`` in a clean clone has signed off the six configurations together. Release 1.4's sign-off passed
+again, 30 checks with the record, in the build of a clean clone of commit 5bb5b08, whose 1.4 DEF equals this run's
+(run record *r21*). No further DRC draw of the derivative was made beyond the sign-off's own sample.

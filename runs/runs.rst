@@ -306,3 +306,18 @@ areas are those of the floorplan (the core is the die less the 1.08 um supply ri
      - 22,530
      - 23,202
      - :doc:`r20_cover`
+   * - r21
+     - 5bb5b08
+     - clean clone: the six releases built from an empty build folder in 31.1 min, 1.0 to 1.3.1 equal to r18's
+       final DEFs and 1.4 to r20's; sign-offs of 1.4 (SIGNOFF PASS, 30 checks) and 1.3.1 (SIGNOFF PASS, 31
+       checks) in that build
+     - +27.4 (1.4)
+     - 0
+     - +1.3 (1.4, FF)
+     - 0
+     - 0
+     - 8,841 (1.4)
+     - 3,394
+     - 22,530
+     - 23,202
+     - :doc:`r21_clean_build`

@@ -12,11 +12,12 @@ cover-screen pipe takes the derivative `shale_blc_cover` (release 1.4) at 941 ps
 
 Release 1.4 is the derivative: the function of release 1.3.1 (BT.2020 luma weights and the black-level
 pass-through), spare cells in its base as in 1.3, and the clock, ports, port budgets and every locked limit of 1.0,
-in a die of 192.67 x 120.42 um. It is **signed off in the development build** by run r20: SIGNOFF PASS on 29
-checks, with every own check passing ([runs/r20_cover.rst](runs/r20_cover.rst)). Release 1.3.1 is now signed off in
-the development build (run r19): its configuration lists the 23 nets whose V1 vias on M1 pins the change moves
-under the `[frozen]` exception, in place of the former tool row. The clean run of all six configurations in one
-`make signoff` is still to come (see Open).
+in a die of 192.67 x 120.42 um. It gives **SIGNOFF PASS** in the development build (run r20, 29 checks, every own check passing,
+[runs/r20_cover.rst](runs/r20_cover.rst)) and again in the build of a clean clone of commit 5bb5b08 (run r21,
+[runs/r21_clean_build.rst](runs/r21_clean_build.rst)). Release 1.3.1 now gives SIGNOFF PASS too (runs r19 and r21): its
+configuration lists the 23 nets whose V1 vias on M1 pins the change moves under the `[frozen]` exception, in place
+of the former tool row. The single `make signoff` of all six configurations in a clean clone is still to come (see
+Open).
 
 ## Targets
 
@@ -54,8 +55,8 @@ macros too, in [doc/integration.rst](doc/integration.rst).
 
 | release | what it is | signed-off run | run made at commit | recorded by commit |
 |---|---|---|---|---|
-| 1.4 | `shale_blc_cover`, the cover-screen derivative | r20, development build (SIGNOFF PASS); clean run to come | 5bb5b08 | |
-| 1.3.1 | black-level pass-through, metal-only on 1.3 | r19, development build (SIGNOFF PASS); clean run to come | 5bb5b08 | |
+| 1.4 | `shale_blc_cover`, the cover-screen derivative | r20, development build; again in r21, a clean clone's build (single `make signoff` to come) | 5bb5b08 | |
+| 1.3.1 | black-level pass-through, metal-only on 1.3 | r19, development build; again in r21, a clean clone's build (single `make signoff` to come) | 188be6d (r19), 5bb5b08 (r21) | |
 | 1.3 | 1.2 with spare cells | r18 | fb73f92 | c2cd7eb |
 | 1.2 | 1.1 at 820 ps | r16 | ea80760 | aab54b0 |
 | 1.1 | BT.2020 luma weights, an ECO on 1.0 | r10 | 4e285d8 | 082abe5 |
@@ -72,14 +73,16 @@ derived at 52% and under the locked ceiling, 1.0's pin edges and order, the tree
 population, the power ratios, the names against 1.3's views (0 clashes), and the largest-panel run (6 grid
 conflicts, every macro and address written and read) with its bad case failing; release 1.3.1 passes its sign-off
 under the `[frozen]` exception (run r19) and `signoff/pending` is empty; a clean clone of 5bb5b08 rebuilt the
-layouts of 1.0 to 1.3.1 byte for byte as run r18 and the derivative's as the development build; the review findings
+layouts of 1.0 to 1.3.1 byte for byte as run r18 and the derivative's as the development build, and signed off
+1.4 and 1.3.1 again (run r21); CI passed in 16 min 26 s; the review findings
 D-1 to D-5 each have their test or run ([doc/design_review.rst](doc/design_review.rst)).
 
 Open:
 
-- The clean run: no single `make signoff` in a clean clone has yet signed off all six configurations; 1.4 and
-  1.3.1 are signed off in the development build only (runs r20 and r19). The layouts of 1.0, 1.1 and 1.3 rebuilt
-  with this commit's scripts equal run r18's byte for byte (development build); 1.2's and 1.3.1's were not rebuilt.
+- The clean run: no single `make signoff` in a clean clone has yet signed off all six configurations with every
+  further and own check, so its wall time and peak memory are not recorded. A clean clone of 5bb5b08 rebuilt all six
+  layouts, those of 1.0 to 1.3.1 byte for byte as run r18's, and its sign-offs of 1.4 and 1.3.1 passed (run r21);
+  the sign-offs of 1.0 to 1.3 and the own checks did not run in it.
 - Cells inside the SRAM channels and halos are not within 15 um of a spare: 343 of 527 in 1.3 (up to 49.3 um) and
   256 of 445 (up to 49.0 um) in 1.4, since no spare may stand in a channel.
 - The sampled DRC has covered 117 of the 273 windows of 1.3 and of 1.3.1 in three draws each, and 198 and 200 of
