@@ -15,12 +15,12 @@ and by the commit that records that run.
      - r20, in the development build; passed again in r21, the build of a clean clone (the single
        ``make signoff`` is to come)
      - 5bb5b08
-     -
+     - 3f2fc36 (r20), 345655c (r21)
    * - 1.3.1
      - r19, in the development build; passed again in r21, the build of a clean clone (the single
        ``make signoff`` is to come)
      - 188be6d (r19), 5bb5b08 (r21)
-     -
+     - 188be6d (r19), 345655c (r21)
    * - 1.3
      - r18
      - fb73f92

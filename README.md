@@ -55,8 +55,8 @@ macros too, in [doc/integration.rst](doc/integration.rst).
 
 | release | what it is | signed-off run | run made at commit | recorded by commit |
 |---|---|---|---|---|
-| 1.4 | `shale_blc_cover`, the cover-screen derivative | r20, development build; again in r21, a clean clone's build (single `make signoff` to come) | 5bb5b08 | |
-| 1.3.1 | black-level pass-through, metal-only on 1.3 | r19, development build; again in r21, a clean clone's build (single `make signoff` to come) | 188be6d (r19), 5bb5b08 (r21) | |
+| 1.4 | `shale_blc_cover`, the cover-screen derivative | r20, development build; again in r21, a clean clone's build (single `make signoff` to come) | 5bb5b08 | 3f2fc36 (r20), 345655c (r21) |
+| 1.3.1 | black-level pass-through, metal-only on 1.3 | r19, development build; again in r21, a clean clone's build (single `make signoff` to come) | 188be6d (r19), 5bb5b08 (r21) | 188be6d (r19), 345655c (r21) |
 | 1.3 | 1.2 with spare cells | r18 | fb73f92 | c2cd7eb |
 | 1.2 | 1.1 at 820 ps | r16 | ea80760 | aab54b0 |
 | 1.1 | BT.2020 luma weights, an ECO on 1.0 | r10 | 4e285d8 | 082abe5 |
