@@ -240,6 +240,10 @@ DRC_CONFIG ?= signoff/shale_blc_eco1.toml
 DRC_SEEDS ?= 1 2 3
 DRC_JOBS ?= 4
 DRC_NAME = $(basename $(notdir $(DRC_CONFIG)))
+# the windows divide the die of the configuration's layout on a grid that must hold as many windows as
+# the check counts: 21 x 13 on the outline of releases 1.0 to 1.3.1, 20 x 13 on release 1.4's
+DRC_DEF = $(shell python3 -c "import tomllib; print(tomllib.load(open('$(DRC_CONFIG)', 'rb'))['files']['def'])")
+DRC_GRID ?= 21 13
 .PHONY: drc-draws drc-windows
 drc-draws:
 	@mkdir -p build/drc
@@ -252,8 +256,13 @@ drc-draws:
 
 drc-windows:
 	$(call expect_failure,build/drc/cases/empty.log,$(PYTHON_EXE) flow/drc_windows.py --die 203.04 126.9 empty=tests/cases/drc_draw_empty,no window clips)
-	$(PYTHON_EXE) flow/drc_windows.py --die 203.04 126.9 \
-		$(foreach seed,$(DRC_SEEDS),s$(seed)=build/drc/$(DRC_NAME)_s$(seed)) | tee build/drc/$(DRC_NAME)_windows.txt
+	$(call expect_failure,build/drc/cases/grid.log,$(PYTHON_EXE) flow/drc_windows.py --def $(DRC_DEF) --grid 1 1 \
+		grid=build/drc/$(DRC_NAME)_s$(firstword $(DRC_SEEDS)),the check names [0-9]+ windows)
+	$(PYTHON_EXE) flow/drc_windows.py --def $(DRC_DEF) --grid $(DRC_GRID) \
+		$(foreach seed,$(DRC_SEEDS),s$(seed)=build/drc/$(DRC_NAME)_s$(seed)) > build/drc/$(DRC_NAME)_windows.txt.new \
+		|| { cat build/drc/$(DRC_NAME)_windows.txt.new; exit 1; }
+	mv build/drc/$(DRC_NAME)_windows.txt.new build/drc/$(DRC_NAME)_windows.txt
+	cat build/drc/$(DRC_NAME)_windows.txt
 
 # cell counts by origin and the five worst paths of each mode and check, for the run record
 .PHONY: reports
