@@ -99,8 +99,7 @@ Changes for the integrator
 Open items
 ~~~~~~~~~~
 
-The clean run of all six configurations. Of the 445 cells inside the SRAM channels and halos, 256 lie more than 15 um from a cluster (up to 49.0 um). The worst hold at FF, 1.3 ps inside the block, rests on the SRAMs' typical timing view. No further DRC draw was made beyond the sign-off's 52 of 260 windows, and ``make drc-windows`` still holds
-release 1.0's die and window grid. The open items of 1.3 stay
+The clean run of all six configurations. Of the 445 cells inside the SRAM channels and halos, 256 lie more than 15 um from a cluster (up to 49.0 um). The worst hold at FF, 1.3 ps inside the block, rests on the SRAMs' typical timing view. The sampled DRC has covered 113 of 260 windows in three draws, without a judged marker. The open items of 1.3 stay
 open.
 
 Release 1.3.1

@@ -137,3 +137,28 @@ A seed draws the same windows on both layouts, since the die is the same. The ch
 windows of columns 16 to 19 and rows 2 to 6; six of them were drawn (18,2 18,3 18,4 18,6 19,2 19,4), all clean.
 The windows of each draw are in ``runs/drc_windows_1.3.txt`` and ``runs/drc_windows_1.3.1.txt``. The other 156
 windows of each layout were not drawn; further seeds, as for 1.1 and 1.2, were not run.
+
+Release 1.4
+-----------
+
+The derivative's die, 192.67 x 120.42 um, holds 260 windows (20 columns by 13 rows), as the check's note says;
+``make drc-windows`` now takes the die from the configuration's DEF and the grid from ``DRC_GRID``
+(``DRC_GRID="20 13"`` for 1.4), and fails when the grid holds another number of windows than the check names
+(its case, a grid of one window, fails so). The draws ran on run r20's layout in the development build, on four
+cores each, side by side; the first is r20's sign-off run itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draws
+     - new windows
+     - windows covered
+     - judged markers
+     - stock markers (not judged)
+   * - r20 (default), seeds 1, 2
+     - 52, 34, 27
+     - 113
+     - 0
+     - 128,970 to 135,676
+
+The windows of each draw are in ``runs/drc_windows_1.4.txt``. The other 147 windows were not drawn.

@@ -86,9 +86,8 @@ Open:
 - Cells inside the SRAM channels and halos are not within 15 um of a spare: 343 of 527 in 1.3 (up to 49.3 um) and
   256 of 445 (up to 49.0 um) in 1.4, since no spare may stand in a channel.
 - The sampled DRC has covered 117 of the 273 windows of 1.3 and of 1.3.1 in three draws each, and 198 and 200 of
-  1.1 and 1.2, all without a judged marker ([runs/drc_draws.rst](runs/drc_draws.rst)). 1.4's sign-off drew 52 of its
-  260 windows; no further draw of it was made, and `make drc-windows` still holds 1.0's die and window grid
-  (203.04 x 126.90 um, 21 x 13), so it cannot map 1.4's draws until it reads them from the layout.
+  1.1 and 1.2, and 113 of the 260 windows of 1.4 in three draws (its sign-off's and seeds 1 and 2), all without a
+  judged marker ([runs/drc_draws.rst](runs/drc_draws.rst)).
 - Release 1.4's worst hold at FF is 1.3 ps, inside the block, from the filter's grid word register to a grid SRAM
   data pin; the ports keep 51.6 ps. The SRAMs' timing views are typical only, so that figure is an estimate.
 - Carried from 1.2: the output ports' hold at FF is up to 13.2 ps under 1.1's (at least 42.5 ps); a shorter tree
@@ -116,4 +115,4 @@ database and runs again only when the content of its inputs changes. Release 1.4
 `build/cover/tree`), with `cover-views`, `cover-checks`, `cover-population`, `cover-names`, `cover-sources`,
 `cover-bench-largest` and `cover-image`; release 1.3.1 is `make eco2` (`build/eco2/tree`) and release 1.3
 `make spare` (`build/spare/tree`), each with its views, checks and picture. `make drc-draws` runs further draws of
-the sampled DRC (`DRC_CONFIG`, `DRC_SEEDS`).
+the sampled DRC (`DRC_CONFIG`, `DRC_SEEDS`, and `DRC_GRID="20 13"` for 1.4).
