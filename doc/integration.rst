@@ -120,8 +120,8 @@ derivative where this section gives none. The figures of this section come from 
 * Ring: the derivative is a node of the ring like ``shale_blc``; see `Two copies`_, which holds for one copy of
   each macro.
 * Scan: 16 chains of 649 or 650 flops; the 60 spare flops stand in chain 5.
-* Firmware: ``WIDTH`` and ``HEIGHT`` reset to 1080 and 2520, and a larger value reads back as 1080 or 2520
-  (:doc:`interface`, Cover-screen derivative).
+* Firmware: ``WIDTH`` and ``HEIGHT`` reset to 1080 and 2520, and a value of the field above these reads back as
+  1080 or 2520 (:doc:`interface`, Cover-screen derivative).
 
 Views
 -----

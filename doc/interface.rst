@@ -135,10 +135,11 @@ A pixel is transferred in a cycle in which ``s_axis_tvalid`` and
 whenever the output side has room, and never falls within a well-formed frame
 while ``m_axis_tready`` stays high. It is low:
 
-* while either reset stage is active, and until the first window is loaded
-  after ``rst_n`` ends,
-* from the cycle after the last pixel of a frame for at most 32 cycles, while
-  a pending commit is loaded and the first window of the next frame is loaded,
+* from the second edge at which ``rst_n`` is sampled low until the first
+  window is loaded, at most 11 cycles after ``rst_n`` is first sampled high,
+* from the cycle after the last pixel of a frame, while a pending commit is
+  loaded and the first window of the next frame is loaded, for the time given
+  in :doc:`specification`, Frame control,
 * for the same steps when a commit arrives while the block waits for a frame,
 * after a line that ends early, until the next line's window is loaded,
 * when the output buffer is full because ``m_axis_tready`` was low.
@@ -261,15 +262,16 @@ commit.
      - 0
      - bit 0: commit, bit 1: refused
 
-``WIDTH`` and ``HEIGHT`` store the written value with bits 1 and 0 cleared,
-limited to 128 to 1440 and 160 to 3200, so the active panel size is always
-legal.
+``WIDTH`` and ``HEIGHT`` store bits [10:0] and [11:0] of the written value
+with bits 1 and 0 cleared, limited to 128 to 1440 and 160 to 3200, so the
+active panel size is always legal.
 
 Writing 1 to ``CTRL`` bit 0 requests a commit. Bit 0 reads 1 from then until
 the active copy has been loaded and the request and acknowledge have both
-returned to 0. Writing 1 to bit 1 clears the refused flag. Bit 1 reads 1 when
-a write to a staging register (0x00 to 0xCA) arrived while a commit was
-pending. Such a write is refused: it changes nothing.
+returned to 0. While no frame is open, that takes at most 16 ``ring_clk``
+cycles from the last byte of the write. Writing 1 to bit 1 clears the refused
+flag. Bit 1 reads 1 when a write to a staging register (0x00 to 0xCA) arrived
+while a commit was pending. Such a write is refused: it changes nothing.
 
 Requests that meet
 ------------------
@@ -336,6 +338,6 @@ limited at smaller values (:doc:`specification`, Cover-screen derivative).
      - 2520
      - 160 to 2520
 
-Bits 1 and 0 are cleared as in the block. A setting of 1440 x 3200, or any value above the limits, reads back
-as 1080 x 2520, so no panel can address past the grid store. Every other register and every rule of the ring
-is the block's.
+Bits above the field are dropped and bits 1 and 0 are cleared as in the block. A value of the field above the
+limits (1440 x 3200, for example) reads back as 1080 x 2520, so no panel can address past the grid store. Every
+other register and every rule of the ring is the block's.

@@ -14,7 +14,7 @@ While frame N streams through, the statistics branch forms the luma of every
 pixel, reduces it to 4 x 4 block means and then to 32 x 32 cell means, filters
 the cells with a 5 x 5 bilateral filter and writes the result, the base grid,
 into one of two grid buffers. Frame N+1 is corrected from that grid. The
-correction path never stalls, and its latency from input to output is fixed.
+correction path never stalls, and its pipeline depth is fixed.
 
 The ports, the register map and the ring protocol are given in
 :doc:`interface`. This document defines the function bit-exactly, the frame
@@ -336,12 +336,14 @@ In the gap, with ``s_axis_tready`` low, the block:
    filtered,
 3. loads the first window of the new frame, computing its gains.
 
-``s_axis_tready`` then rises, at most 32 cycles after the last pixel of the
-old frame. While it waits for the next frame, a commit that arrives makes
-``s_axis_tready`` fall again and the gap steps run again, so a commit made in
-vertical blanking applies to the next frame. A commit made while a frame is
-open applies at the end of that frame. After ``rst_n`` the block starts in
-the gap, so a commit made before the first frame applies to it.
+``s_axis_tready`` is low for at most 32 cycles, counted from the cycle after
+the last pixel. A commit that reaches ``clk`` while these steps run makes them
+run again once they end, for at most 32 cycles more. While the block waits for
+the next frame, a commit that arrives makes ``s_axis_tready`` fall again and
+the gap steps run again, so a commit made in vertical blanking applies to the
+next frame. A commit made while a frame is open applies at the end of that
+frame. After ``rst_n`` the block starts in the gap, so a commit made before
+the first frame applies to it.
 
 A pixel with TUSER that arrives while a frame is open ends that frame at once.
 A pending commit is loaded with it, and the new frame is passed with a gain of
@@ -362,9 +364,11 @@ Pipeline and latency
 --------------------
 
 Latency is counted from the cycle a pixel is accepted at ``s_axis`` to the
-cycle it is presented on ``m_axis`` with ``m_axis_tready`` high. It is the
-same for every pixel and must not exceed 24 cycles. The stages planned at the
-start were:
+cycle it is presented on ``m_axis`` with ``m_axis_tready`` high, and must
+not exceed 24 cycles. With ``m_axis_tready`` high it is 18 cycles at every tap
+count, or up to 21 while pixels that a stall left in the output buffer are
+queued ahead. The queue drains when the source pauses. The stages planned at
+the start were:
 
 .. list-table::
    :header-rows: 1
@@ -425,11 +429,17 @@ them is a listed synchronizer or data that a synchronized signal qualifies,
 and is bounded to one ``clk`` period. In ``shift`` both clocks come from the
 tester at 10 ns.
 
+The block keeps correcting frames with the active copy while ``ring_clk`` is
+stopped. A commit whose request is already high is loaded at its load point,
+and its handshake completes when ``ring_clk`` runs again.
+
 Both resets are active low and synchronous. Each passes through two register
 stages at its port. The first stage clears the port handshakes
-(``s_axis_tready``, ``m_axis_tvalid`` and ``ring_out_valid``) and the second
-resets the logic behind them, so no port accepts a transfer into logic that is
-in reset. Every clock gate is held open while its domain is in reset, because
+(``s_axis_tready``, ``m_axis_tvalid`` and ``ring_out_valid``) at the next edge
+and the second resets the logic behind them, so no port accepts a transfer
+into logic that is in reset. A transfer can still take place in the cycle
+before the handshakes clear, and a pixel accepted in it is cleared with the
+pipeline. Every clock gate is held open while its domain is in reset, because
 a synchronous reset needs clock edges.
 
 .. list-table::
@@ -449,6 +459,7 @@ a synchronous reset needs clock edges.
        withdraws a commit request that ``clk`` has not acknowledged. It
        resets the staging copy to its reset values one cycle after the
        request is low. The pixel path keeps running with the active copy.
+       ``CTRL`` reads 0 when it ends.
 
 At power-up both resets are asserted, and ``rst_n`` is held until
 ``ring_rst_n`` has been low for its minimum length, so that a commit request
