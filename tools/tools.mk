@@ -24,7 +24,7 @@ build/synth/shale_blc.v: build/stamps/synth.sha
 	$(SYNTH) tools/synth.tcl > build/synth/synth.log 2>&1 || { tail -30 build/synth/synth.log; exit 1; }
 	! grep 'OUT-017' build/synth/synth.log
 	grep -E 'FLOW-04[0-6]|^(cells|registers|area|worst slack|total negative slack) ' build/synth/synth.log
-	python3 flow/unit_cells.py build/synth/shale_blc.v | tee build/synth/units.txt
+	python3 flow/unit_cells.py build/synth/shale_blc.v > build/synth/units.txt; status=$$?; cat build/synth/units.txt; exit $$status
 	python3 flow/unit_cells.py build/synth/shale_blc.v 2 > build/synth/units_inner.txt
 
 # layout stages, each from the database of the one before
