@@ -82,7 +82,7 @@ build/stamps/eco2_finish.sha: build/eco2/routed.def build/eco2/rewire.def build/
 $(ECO2_OUT)/final.odb $(ECO2_OUT)/final.def $(ECO2_OUT)/final.v $(ECO2_OUT)/final.spef &: build/stamps/eco2_finish.sha
 	mkdir -p $(ECO2_OUT)/logs
 	python3 flow/def_splice.py build/eco2/rewire.def build/eco2/routed.def build/eco2/nets.txt $(ECO2_OUT)/final.def \
-		--lef $(ECO2_TECH_LEF) | tee build/eco2/splice.txt
+		--lef $(ECO2_TECH_LEF) > build/eco2/splice.txt; status=$$?; cat build/eco2/splice.txt; exit $$status
 	awk '/^PINS / { pins = 1 } pins && /^    - / { special = / \+ SPECIAL / } pins && /^END PINS/ { printf "%s", held; pins = 0 } \
 		pins && special { held = held $$0 "\n"; next } { print }' $(ECO2_OUT)/final.def > build/eco2/database.def
 	$(ECO2_ENV) ECO_OUT=$(ECO2_OUT) ECO_DEF=build/eco2/database.def ECO_CHANGED=build/eco2/changed.txt $(PNR) -log build/logs/eco2_finish.log \
@@ -94,9 +94,18 @@ $(ECO2_OUT)/final.odb $(ECO2_OUT)/final.def $(ECO2_OUT)/final.v $(ECO2_OUT)/fina
 eco2: build/eco2/tree.done $(ECO2_OUT)/final.odb
 
 # every net but the changed ones has the wiring of release 1.3, shape for shape
-eco2-compare: eco2
+eco2-compare: def-compare-case eco2
 	python3 flow/def_compare.py $(SPARE_OUT)/final.def $(ECO2_OUT)/final.def --expect build/eco2/nets.txt \
-		| tee build/eco2/compare.txt
+		> build/eco2/compare.txt; status=$$?; cat build/eco2/compare.txt; exit $$status
+
+# a net outside the list moved from M8 to M7, which must fail, and an added net that the list names, which
+# must pass although the net count differs
+DEF_CASES = tests/cases/def_compare
+.PHONY: def-compare-case
+def-compare-case:
+	$(call expect_failure,build/cases/def_compare/moved.log,python3 flow/def_compare.py $(DEF_CASES)/base.def \
+		$(DEF_CASES)/moved_m7.def --expect $(DEF_CASES)/expected_n1.txt,1 nets differ. 1 of them unexpected)
+	python3 flow/def_compare.py $(DEF_CASES)/base.def $(DEF_CASES)/added.def --expect $(DEF_CASES)/added_nets.txt
 
 # the copy's GDS rule takes the database as built, so its GDS is removed first
 eco2-gds: $(ECO2_OUT)/final.gds
@@ -122,7 +131,8 @@ eco2-views-commit: eco2-views
 eco2-image: runs/layout_1.3.1.png
 runs/layout_1.3.1.png: $(SPARE_OUT)/final.gds $(ECO2_OUT)/final.gds flow/change_image.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/change_image.py --layers $(PLATFORM)/KLayout/asap7.lyp \
-		$(SPARE_OUT)/final.gds $(ECO2_OUT)/final.gds $@ | tee build/eco2/masks.txt
+		$(SPARE_OUT)/final.gds $(ECO2_OUT)/final.gds $@ > build/eco2/masks.txt; status=$$?; cat build/eco2/masks.txt; \
+		exit $$status
 
 eco2-reports: eco2
 	$(ECO2_MAKE) build/reports/paths.txt

@@ -40,6 +40,10 @@ def read_def(path):
                     if section in design.seen:
                         raise DefError(f"{path}:{number}: second {section} section")
                     design.seen.add(section)
+
+                    # the count is checked against the nets held, which are compared one by one
+                    design.other.append(f"{section} ;\n")
+                    continue
                 design.other.append(line)
                 continue
 
