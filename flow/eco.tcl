@@ -110,8 +110,9 @@ if {[llength $swap_vt_list]} {
 }
 
 # the hold slack of each data port no less than an earlier release's, where its figures are given, so
-# that a parent built for that release keeps its hold margins: a port short of it has its minimum
-# delay moved by the difference less the repair's margin while the hold repair runs
+# that a parent built for that release keeps its hold margins. While the hold repair runs, a port short of
+# it takes a minimum delay that lowers its slack by its reference less 5 ps, so that the repair's margin of
+# 6 ps leaves it above the reference. A negative minimum delay lowers the slack at inputs and outputs alike.
 if {[info exists ::env(PORT_HOLD_FROM)] && $::env(PORT_HOLD_FROM) ne ""} {
     set handle [open $::env(PORT_HOLD_FROM)]
     set moved 0
@@ -133,7 +134,7 @@ if {[info exists ::env(PORT_HOLD_FROM)] && $::env(PORT_HOLD_FROM) ne ""} {
         if {[get_property $port direction] eq "input"} {
             set_input_delay {*}$clock -min [expr {-$shift}] $port
         } else {
-            set_output_delay {*}$clock -min $shift $port
+            set_output_delay {*}$clock -min [expr {-$shift}] $port
         }
         puts [format "eco: port %s hold %.1f ps against %.1f ps, minimum delay moved by %.1f ps" $name $slack $reference $shift]
         incr moved
