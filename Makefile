@@ -147,28 +147,26 @@ check-latency: build/final.odb build/final.spef flow/check_latency.tcl
 # the six releases in one call: release 1.0 from the RTL to GDS and its views, release 1.1 as the ECO
 # on its final database, release 1.2 from its own synthesis to GDS, release 1.3 as 1.2 with spare cells,
 # release 1.3.1 as the metal-only change on 1.3's final database, and the derivative 1.4 from its own
-# synthesis to GDS, each with its views; then the sign-off runs, the reports, the further checks of 1.1
-# to 1.4, and the own checks of all six. A sign-off run holds 12 to 21 GB here, and two side by side
-# reached 40.8 GB of the machine's 47 GB (run r18), so they run two at a time on seven cores each: 1.0
-# and 1.1, then 1.2 and 1.3, then 1.3.1 and 1.4, and then the reports and the own checks, which read no
-# sign-off result (four jobs of two checks of two threads).
+# synthesis to GDS, each with its views; then the sign-off runs, the reports, the further checks of 1.1,
+# 1.3.2 and 1.4.1, and the own checks of all four. A sign-off run holds 12 to 21 GB here, and two side by
+# side reached 40.8 GB of the machine's 47 GB (run r18), so they run two at a time on seven cores each: 1.0
+# and 1.1, then 1.3.2 and 1.4.1, and then the reports and the own checks, which read no sign-off result
+# (four jobs of two checks of two threads). Releases 1.2, 1.3, 1.3.1 and 1.4 are built and signed off at
+# the commit that the README names.
 OWN_CHECKS = check-floorplan check-clock reset-x scan-shift gated-share slvt-share power-ratios
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 7
 CHECK_JOBS ?= 2
 CHECK_THREADS ?= 2
-SIGNOFF_FAILED = build/signoff.failed build/eco1/signoff.failed build/grade/signoff.failed build/spare/signoff.failed \
-	build/eco2/signoff.failed build/cover/signoff.failed
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1 signoff-1.4 signoff-own checks-1.0 checks-1.1 \
-	checks-1.2 checks-1.3 checks-1.3.1 checks-1.4
-signoff: build/final.gds views runs/layout.png eco1-design eco1-views eco1-image grade-design grade-views grade-image \
-		spare-design spare-views spare-image eco2-design eco2-views eco2-image cover-design cover-views cover-image
+SIGNOFF_FAILED = build/signoff.failed build/eco1/signoff.failed build/order/signoff.failed build/cover/signoff.failed
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.3.2 signoff-1.4.1 signoff-own checks-1.0 checks-1.1 checks-1.3.2 checks-1.4.1
+signoff: build/final.gds views runs/layout.png eco1-design eco1-views eco1-image order-design order-views order-image \
+		cover-design cover-views cover-image
 	rm -f $(SIGNOFF_FAILED) build/own_checks.failed
 	$(MAKE) --no-print-directory -j 2 signoff-1.0 signoff-1.1
-	$(MAKE) --no-print-directory -j 2 signoff-1.2 signoff-1.3
-	$(MAKE) --no-print-directory -j 2 signoff-1.3.1 signoff-1.4
+	$(MAKE) --no-print-directory -j 2 signoff-1.3.2 signoff-1.4.1
 	$(MAKE) --no-print-directory signoff-own
-	@failed=0; for release in 1.0:build 1.1:build/eco1 1.2:build/grade 1.3:build/spare 1.3.1:build/eco2 1.4:build/cover; do \
+	@failed=0; for release in 1.0:build 1.1:build/eco1 1.3.2:build/order 1.4.1:build/cover; do \
 		if [ -e $${release#*:}/signoff.failed ]; then \
 			echo "make signoff: the sign-off run or a further check of release $${release%%:*} failed"; failed=1; \
 		fi; \
@@ -176,22 +174,18 @@ signoff: build/final.gds views runs/layout.png eco1-design eco1-views eco1-image
 	if [ -e build/own_checks.failed ]; then echo "make signoff: an own check failed (see above)"; failed=1; fi; \
 	exit $$failed
 
-# the reports, the further checks of 1.1 to 1.4, and the own checks of the six releases side by side;
-# a failure is written down and the rest still runs
+# the reports, the further checks of 1.1, 1.3.2 and 1.4.1, and the own checks of the four releases side by
+# side; a failure is written down and the rest still runs
 signoff-own:
 	$(MAKE) --no-print-directory reports || touch build/signoff.failed
 	$(MAKE) --no-print-directory -k eco1-reports eco1-equivalence eco1-except-check eco1-bench-luma eco1-bench-case \
 		eco1-views-check || touch build/eco1/signoff.failed
-	$(MAKE) --no-print-directory -k grade-reports grade-equivalence grade-views-check grade-survey \
-		|| touch build/grade/signoff.failed
-	$(MAKE) --no-print-directory -k spare-reports spare-equivalence spare-views-check spare-population \
-		|| touch build/spare/signoff.failed
-	$(MAKE) --no-print-directory -k eco2-reports eco2-compare eco2-equivalence eco2-views-check eco2-bench-black \
-		eco2-bench-case eco2-masks || touch build/eco2/signoff.failed
+	$(MAKE) --no-print-directory -k order-reports order-equivalence order-views-check order-population order-port-hold \
+		order-bench-tail order-bench-case order-bench-taps3 def-compare-case || touch build/order/signoff.failed
 	$(MAKE) --no-print-directory -k cover-reports cover-equivalence cover-views-check cover-population cover-sources \
-		cover-bench-largest cover-bench-case || touch build/cover/signoff.failed
-	$(MAKE) --no-print-directory -k -j 4 checks-1.0 checks-1.1 checks-1.2 checks-1.3 checks-1.3.1 checks-1.4 \
-		|| touch build/own_checks.failed
+		cover-bench-largest cover-bench-case cover-bench-tail cover-bench-tail-case cover-bench-taps3 \
+		|| touch build/cover/signoff.failed
+	$(MAKE) --no-print-directory -k -j 4 checks-1.0 checks-1.1 checks-1.3.2 checks-1.4.1 || touch build/own_checks.failed
 
 signoff-1.0:
 	signoff run signoff/shale_blc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/signoff.failed
@@ -199,19 +193,11 @@ signoff-1.0:
 signoff-1.1:
 	signoff run signoff/shale_blc_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/eco1/signoff.failed
 
-signoff-1.2:
-	@mkdir -p build/grade
-	signoff run signoff/shale_blc_1220.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/grade/signoff.failed
+signoff-1.3.2:
+	@mkdir -p build/order
+	signoff run signoff/shale_blc_order.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/order/signoff.failed
 
-signoff-1.3:
-	@mkdir -p build/spare
-	signoff run signoff/shale_blc_spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/spare/signoff.failed
-
-signoff-1.3.1:
-	@mkdir -p build/eco2
-	signoff run signoff/shale_blc_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/eco2/signoff.failed
-
-signoff-1.4:
+signoff-1.4.1:
 	@mkdir -p build/cover
 	signoff run signoff/shale_blc_cover.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/cover/signoff.failed
 
@@ -221,16 +207,10 @@ checks-1.0:
 checks-1.1:
 	$(MAKE) --no-print-directory eco1-checks ECO_JOBS=$(CHECK_JOBS) CHECK_THREADS=$(CHECK_THREADS)
 
-checks-1.2:
-	$(MAKE) --no-print-directory grade-checks GRADE_JOBS=$(CHECK_JOBS) CHECK_THREADS=$(CHECK_THREADS)
+checks-1.3.2:
+	$(MAKE) --no-print-directory order-checks ORDER_JOBS=$(CHECK_JOBS) CHECK_THREADS=$(CHECK_THREADS)
 
-checks-1.3:
-	$(MAKE) --no-print-directory spare-checks SPARE_JOBS=$(CHECK_JOBS) CHECK_THREADS=$(CHECK_THREADS)
-
-checks-1.3.1:
-	$(MAKE) --no-print-directory eco2-checks ECO2_JOBS=$(CHECK_JOBS) CHECK_THREADS=$(CHECK_THREADS)
-
-checks-1.4:
+checks-1.4.1:
 	$(MAKE) --no-print-directory cover-checks COVER_JOBS=$(CHECK_JOBS) CHECK_THREADS=$(CHECK_THREADS)
 
 # other draws of the sign-off's sampled DRC on a release's final layout, one after another, each with
@@ -288,9 +268,10 @@ check-floorplan: build/placed.def
 
 # continuous integration: the bench under sign-off with coverage and mutants, the flow through
 # placement with its own checks, the proof of the placed netlist and the early sign-off; then the
-# patched bench of release 1.1 on the patched RTL, the locks of 1.2 to 1.4, the black-level run of
-# 1.3.1 and its case on the RTL of 1.2, the largest-panel run of 1.4 and its case, and the early
-# sign-offs of 1.2, 1.3 and 1.4 on their synthesis
+# patched bench of release 1.1 on the patched RTL; the frames of one-pixel lines of 1.3.2 and 1.4.1 at four
+# and three taps and their cases without the read order, the DEF comparison's cases, the largest-panel run
+# of 1.4.1 and its case; the bench of 1.3.2 and the locks of 1.3.2 and 1.4.1 under the sign-off; and the
+# early sign-offs of 1.3.2 and 1.4.1 on their synthesis
 .PHONY: ci
 ci:
 	signoff run signoff/shale_blc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci
@@ -299,14 +280,10 @@ ci:
 	signoff run signoff/shale_blc.toml --early build/placed.def -j 8 --out build/signoff_early
 	$(MAKE) eco1-design eco1-bench-luma eco1-bench-case
 	signoff run signoff/shale_blc_eco1.toml --only lock,design,bench -j 8 --out build/eco1/signoff_ci
-	$(MAKE) grade-design
-	signoff run signoff/shale_blc_1220.toml --only lock -j 8 --out build/grade/signoff_lock
-	$(MAKE) grade-early
-	$(MAKE) spare-design eco2-design eco2-bench-black eco2-bench-case
-	signoff run signoff/shale_blc_spare.toml --only lock -j 8 --out build/spare/signoff_lock
-	signoff run signoff/shale_blc_eco2.toml --only lock -j 8 --out build/eco2/signoff_lock
-	$(MAKE) spare-early
-	$(MAKE) cover-design cover-bench-largest cover-bench-case
+	$(MAKE) order-design order-bench-tail order-bench-case order-bench-taps3 def-compare-case
+	signoff run signoff/shale_blc_order.toml --only lock,design,bench -j 8 --out build/order/signoff_ci
+	$(MAKE) order-early
+	$(MAKE) cover-design cover-bench-largest cover-bench-case cover-bench-tail cover-bench-tail-case cover-bench-taps3
 	signoff run signoff/shale_blc_cover.toml --only lock -j 8 --out build/cover/signoff_lock
 	$(MAKE) cover-early
 
@@ -322,4 +299,5 @@ include eco/eco1.mk
 include grade/grade.mk
 include spare/spare.mk
 include eco/eco2.mk
+include order/order.mk
 include cover/cover.mk

@@ -1,28 +1,32 @@
-# release 1.4: shale_blc_cover, the block for the cover-screen pipe, with four grid SRAMs and an outline
-# of its own. A copy of the project with the patches of releases 1.1 and 1.3.1 and then its own is built
-# in its own folder from its own synthesis to GDS, with spare cells in its base as in release 1.3; its
-# sign-off, views and own checks run in the copy.
+# release 1.4.1: shale_blc_cover, the block for the cover-screen pipe, with four grid SRAMs and an outline
+# of its own, and with the grid reads held behind the filter's writes as in release 1.3.2. A copy of the
+# project with the patches of releases 1.1 and 1.3.1 and then its own is built in its own folder from its
+# own synthesis to GDS, with spare cells in its base as in release 1.3; its sign-off, views and own checks
+# run in the copy.
 COVER_TREE = build/cover/tree
 COVER_OUT = $(COVER_TREE)/build
 COVER_TOP = shale_blc_cover
 COVER_COPIED = $(GRADE_COPIED)
 COVER_INPUTS = $(shell find $(COVER_COPIED) -type f 2>/dev/null | sort)
+COVER_FIX = cover/03_grid_reads.patch
 COVER_PATCHES = $(ECO_PATCHES) eco/03_black_level.patch eco/04_black_level_bench.patch cover/01_cover_rtl.patch \
-	cover/02_cover_bench.patch
+	cover/02_cover_bench.patch $(COVER_FIX) cover/04_grid_reads_bench.patch
 
 # the design description's hunk of eco/04 carries the grade's period, so the derivative's bench runs
 # come from its own patch
 COVER_DROPPED = eco/04_black_level_bench.patch:a/design.json
 
 COVER_PINS = build/cover/pins_1.0.tcl
-COVER_VARS = DESIGN_TOP=$(COVER_TOP) SPARE_MIX=spare/mix.txt SPARE_RADIUS_UM=13 CLOCK_ROOT_CELL=BUFx12f \
-	PIN_ORDER_FROM=$(abspath $(COVER_PINS)) PANEL_WIDTH=1080 \
+# the tree target of releases 1.2 and 1.3, met by a common trunk at the root buffer (run r22)
+COVER_VARS = DESIGN_TOP=$(COVER_TOP) SPARE_MIX=spare/mix.txt SPARE_RADIUS_UM=13 CLOCK_TRUNK_TARGET_PS=231.6 \
+	CLOCK_TRUNK_AT=root PIN_ORDER_FROM=$(abspath $(COVER_PINS)) PANEL_WIDTH=1080 \
 	FLOORPLAN_CHECK_ARGS="--grid-srams 4 --with-spares --pin-order-from $(abspath build/floorplan.def)"
 COVER_MAKE = $(MAKE) --no-print-directory -C $(COVER_TREE) $(COVER_VARS)
 
 .PHONY: cover-tree cover-design cover-synth cover cover-early cover-views cover-views-check cover-views-commit \
 	cover-image cover-reports cover-equivalence cover-checks cover-latency cover-population cover-names \
-	cover-bench-largest cover-bench-case cover-outline
+	cover-bench-largest cover-bench-case cover-outline \
+	cover-bench-tail cover-bench-tail-case cover-bench-taps3
 cover-tree: build/cover/tree.done
 cover-design: build/cover/design.json
 
@@ -70,15 +74,15 @@ cover-views: cover
 	$(COVER_MAKE) views views-shift
 
 # the models against the block and the parent routing trial on the abstract, and no name that release
-# 1.3's views give to another object
+# 1.3.2's views give to another object
 cover-views-check: cover-views cover-names
 	$(COVER_MAKE) views-check views-shift-check parent-route
 
-# the views that are committed under views/1.4 and compared by the sign-off's rebuilt check
+# the views that are committed under views/1.4.1 and compared by the sign-off's rebuilt check
 COVER_VIEWS = $(COVER_TOP).lef $(foreach corner,ss tt ff shift_ss shift_ff,$(COVER_TOP)_$(corner).lib)
 cover-views-commit: cover-views
-	@mkdir -p views/1.4
-	cp $(addprefix $(COVER_OUT)/views/,$(COVER_VIEWS)) views/1.4/
+	@mkdir -p views/1.4.1
+	cp $(addprefix $(COVER_OUT)/views/,$(COVER_VIEWS)) views/1.4.1/
 
 cover-reports: cover
 	$(COVER_MAKE) reports
@@ -108,26 +112,27 @@ build/cover/reports/spares.txt: $(COVER_OUT)/final.gds spare/mix.txt flow/check_
 	grep -v -E 'not judged: [^0-9]' $@
 
 # the layout picture with the spare clusters outlined
-cover-image: runs/layout_1.4.png
-runs/layout_1.4.png: $(COVER_OUT)/final.gds flow/layout_image.py build/cover/reports/spares.txt
+cover-image: runs/layout_1.4.1.png
+runs/layout_1.4.1.png: $(COVER_OUT)/final.gds flow/layout_image.py build/cover/reports/spares.txt
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/layout_image.py --layers $(PLATFORM)/KLayout/asap7.lyp \
 		--mark build/cover/reports/clusters.txt $< $@
 
 # the drop's feed points in the configuration against the final layout's straps, and once against release
-# 1.3's, which must fail
+# 1.3.2's, which must fail
 .PHONY: cover-sources
 cover-sources: $(COVER_OUT)/final.gds flow/power_sources.py
 	@mkdir -p build/cover/reports
 	awk '/^sources\./,/^]/' signoff/shale_blc_cover.toml > build/cover/reports/sources_config.toml
 	python3 flow/power_sources.py $(COVER_OUT)/final.def | diff build/cover/reports/sources_config.toml -
 	@echo "cover-sources: the feed points of signoff/shale_blc_cover.toml are the final layout's"
-	$(call expect_failure,build/cover/cases/sources.log,python3 flow/power_sources.py $(SPARE_OUT)/final.def \
+	$(call expect_failure,build/cover/cases/sources.log,python3 flow/power_sources.py $(ORDER_OUT)/final.def \
 		| diff build/cover/reports/sources_config.toml -,^[<>] )
 
-# the names in the derivative's views against release 1.3's, where a name in both must be the same object,
-# and then a via of other content and 1.3's library name planted in the derivative's set, which must fail
-COVER_NAMES = python3 flow/view_names.py $(COVER_OUT)/views $(COVER_TOP) $(SPARE_OUT)/views shale_blc
-cover-names: cover-views spare-views flow/view_names.py
+# the names in the derivative's views against release 1.3.2's, where a name in both must be the same
+# object, and then a via of other content and 1.3.2's library name planted in the derivative's set, which
+# must fail
+COVER_NAMES = python3 flow/view_names.py $(COVER_OUT)/views $(COVER_TOP) $(ORDER_OUT)/views shale_blc
+cover-names: cover-views order-views flow/view_names.py
 	@mkdir -p build/cover/reports
 	$(COVER_NAMES) > build/cover/reports/names.txt; status=$$?; cat build/cover/reports/names.txt; exit $$status
 	$(call expect_failure,build/cover/cases/names_via.log,$(COVER_NAMES) --plant structure:VIA_VIA12,clash structure VIA_VIA12: content differs)
@@ -148,3 +153,31 @@ build/cover/bench_case.done: build/stamps/cover_tree.sha cover/cases/grid1_selec
 
 cover-bench-case: build/cover/bench_case.done
 	$(call expect_failure,build/cover/bench/case.log,(cd $(COVER_BENCH_CASE) && $(COVER_LARGEST_RUN) 2>&1) | $(ECO_PASS_LINE),pixel mismatch in frame 3 )
+
+# the frames of one-pixel lines after a well-formed frame, on the release tree at four and at three taps,
+# and on copies without the read order, which must fail at both
+COVER_TAIL_RUN = $(RTL_SIM) $(BENCH_SOURCES) $(SIM_TOP) shale_blc_tb +test=grid_tail
+COVER_TAIL_CASE = build/cover/tail_case
+COVER_TAPS3 = build/cover/taps3
+COVER_TAPS3_CASE = build/cover/taps3_case
+
+build/cover/tail_copies.done: build/stamps/cover_tree.sha
+	rm -rf $(COVER_TAIL_CASE) $(COVER_TAPS3) $(COVER_TAPS3_CASE)
+	$(call cover_copy,$(COVER_TAIL_CASE),$(filter-out $(COVER_FIX),$(COVER_PATCHES)))
+	$(call cover_copy,$(COVER_TAPS3),$(COVER_PATCHES))
+	$(call three_taps,$(COVER_TAPS3))
+	$(call cover_copy,$(COVER_TAPS3_CASE),$(filter-out $(COVER_FIX),$(COVER_PATCHES)))
+	$(call three_taps,$(COVER_TAPS3_CASE))
+	touch $@
+
+cover-bench-tail: build/cover/tree.done
+	$(call simulate,build/cover/bench/tail.log,(cd $(COVER_TREE) && $(COVER_TAIL_RUN)),BENCH)
+	@grep '^FIGURE grid_tail' build/cover/bench/tail.log
+
+cover-bench-taps3: build/cover/tail_copies.done
+	$(call simulate,build/cover/bench/tail_taps3.log,(cd $(COVER_TAPS3) && $(COVER_TAIL_RUN)),BENCH)
+	@grep '^FIGURE grid_tail' build/cover/bench/tail_taps3.log
+
+cover-bench-tail-case: build/cover/tail_copies.done
+	$(call expect_failure,build/cover/bench/tail_case.log,(cd $(COVER_TAIL_CASE) && $(COVER_TAIL_RUN) 2>&1) | $(ECO_PASS_LINE),pixel mismatch in frame)
+	$(call expect_failure,build/cover/bench/tail_case_taps3.log,(cd $(COVER_TAPS3_CASE) && $(COVER_TAIL_RUN) 2>&1) | $(ECO_PASS_LINE),pixel mismatch in frame)

@@ -4,7 +4,7 @@
 ECO_TREE = build/eco1/tree
 ECO_OUT = $(ECO_TREE)/build
 ECO_PATCHES = eco/01_luma_weights.patch eco/02_luma_weights_bench.patch
-ECO_COPIED = Makefile design.json rtl model tb constraints checks flow tools tests eco grade spare cover
+ECO_COPIED = Makefile design.json rtl model tb constraints checks flow tools tests eco grade spare order cover
 ECO_INPUTS = $(shell find $(ECO_COPIED) -type f 2>/dev/null | sort)
 
 # make in the copy, with the ECO database taken as built

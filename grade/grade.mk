@@ -4,7 +4,7 @@
 GRADE_TREE = build/grade/tree
 GRADE_OUT = $(GRADE_TREE)/build
 GRADE_PATCHES = $(ECO_PATCHES) $(sort $(wildcard grade/*.patch))
-GRADE_COPIED = Makefile design.json rtl model tb constraints checks flow tools tests eco grade spare cover
+GRADE_COPIED = Makefile design.json rtl model tb constraints checks flow tools tests eco grade spare order cover
 GRADE_INPUTS = $(shell find $(GRADE_COPIED) -type f 2>/dev/null | sort)
 GRADE_PINS = build/grade/pins_1.1.tcl
 GRADE_PORT_HOLD = build/grade/port_hold_1.1.txt

@@ -1,5 +1,6 @@
-# release 1.4: shale_blc_cover, the block for the cover-screen pipe with four grid SRAMs and an outline of
-# its own, built in build/cover/tree from its own synthesis with spare cells in its base
+# release 1.4.1: shale_blc_cover, the block for the cover-screen pipe with four grid SRAMs and an outline of
+# its own and the grid reads held behind the filter's writes, built in build/cover/tree from its own
+# synthesis with spare cells in its base
 include = "signoff/shale_blc_cover.limits.toml"
 design = "build/cover/design.json"
 
@@ -65,11 +66,11 @@ sources.VSS = [
 ]
 
 [[rebuilt]]
-committed = "views/1.4/shale_blc_cover.lef"
+committed = "views/1.4.1/shale_blc_cover.lef"
 built = "build/cover/tree/build/views/shale_blc_cover.lef"
 
 [[rebuilt]]
-committed = "views/1.4/shale_blc_cover_*.lib"
+committed = "views/1.4.1/shale_blc_cover_*.lib"
 built = "build/cover/tree/build/views/shale_blc_cover_*.lib"
 
 [[macro]]
