@@ -17,11 +17,21 @@ COVER_PATCHES = $(ECO_PATCHES) eco/03_black_level.patch eco/04_black_level_bench
 COVER_DROPPED = eco/04_black_level_bench.patch:a/design.json
 
 COVER_PINS = build/cover/pins_1.0.tcl
-# the tree target of releases 1.2 and 1.3, met by a common trunk at the root buffer (run r22)
+COVER_BASE_PINS = build/cover/pins_1.4.tcl
+
+# the die and pins of release 1.4, and the tree target of releases 1.2 and 1.3, met by a common trunk at
+# the root buffer (run r22)
 COVER_VARS = DESIGN_TOP=$(COVER_TOP) SPARE_MIX=spare/mix.txt SPARE_RADIUS_UM=13 CLOCK_TRUNK_TARGET_PS=231.6 \
-	CLOCK_TRUNK_AT=root PIN_ORDER_FROM=$(abspath $(COVER_PINS)) PANEL_WIDTH=1080 \
+	CLOCK_TRUNK_AT=root FLOORPLAN_FROM=$(abspath $(COVER_BASE_PINS)) PANEL_WIDTH=1080 \
 	FLOORPLAN_CHECK_ARGS="--grid-srams 4 --with-spares --pin-order-from $(abspath build/floorplan.def)"
 COVER_MAKE = $(MAKE) --no-print-directory -C $(COVER_TREE) $(COVER_VARS)
+
+# release 1.4's floorplan, from its own synthesis with its outline derived at 52% and release 1.0's pin
+# order, in a copy without the read order
+COVER_BASE_TREE = build/cover/base
+COVER_BASE_PATCHES = $(filter-out $(COVER_FIX) cover/04_grid_reads_bench.patch,$(COVER_PATCHES))
+COVER_BASE_VARS = DESIGN_TOP=$(COVER_TOP) SPARE_MIX=spare/mix.txt SPARE_RADIUS_UM=13 \
+	PIN_ORDER_FROM=$(abspath $(COVER_PINS)) PANEL_WIDTH=1080
 
 .PHONY: cover-tree cover-design cover-synth cover cover-early cover-views cover-views-check cover-views-commit \
 	cover-image cover-reports cover-equivalence cover-checks cover-latency cover-population cover-names \
@@ -54,8 +64,22 @@ build/cover/design.json: build/cover/tree.done flow/eco_design.py
 
 cover-synth: build/cover/tree.done
 	$(COVER_MAKE) synth
-cover: build/cover/tree.done $(COVER_PINS) build/floorplan.def
+cover: build/cover/tree.done $(COVER_BASE_PINS) build/floorplan.def
 	$(COVER_MAKE) build/final.gds
+
+build/cover/base.done: build/stamps/cover_tree.sha
+	$(call cover_copy,$(COVER_BASE_TREE),$(COVER_BASE_PATCHES))
+	touch $@
+
+.PHONY: cover-base
+cover-base: build/cover/base.done $(COVER_PINS)
+	$(MAKE) --no-print-directory -C $(COVER_BASE_TREE) $(COVER_BASE_VARS) build/floorplan.def
+$(COVER_BASE_TREE)/build/floorplan.def: cover-base
+
+# the die and signal pins of release 1.4, which release 1.4.1 keeps
+$(COVER_BASE_PINS): $(COVER_BASE_TREE)/build/floorplan.def flow/def_pins.py
+	@mkdir -p $(dir $@)
+	python3 flow/def_pins.py $< $@
 
 # the signal pins of release 1.0, whose edges and order the derivative keeps
 $(COVER_PINS): build/floorplan.def flow/def_pins.py
@@ -73,9 +97,10 @@ cover-early: cover-synth build/cover/design.json
 cover-views: cover
 	$(COVER_MAKE) views views-shift
 
-# the models against the block and the parent routing trial on the abstract, and no name that release
-# 1.3.2's views give to another object
+# the abstract must be release 1.4's, byte for byte, then the models against the block, the parent routing
+# trial on the abstract, and no name that release 1.3.2's views give to another object
 cover-views-check: cover-views cover-names
+	cmp views/1.4/$(COVER_TOP).lef $(COVER_OUT)/views/$(COVER_TOP).lef
 	$(COVER_MAKE) views-check views-shift-check parent-route
 
 # the views that are committed under views/1.4.1 and compared by the sign-off's rebuilt check

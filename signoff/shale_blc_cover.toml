@@ -9,7 +9,13 @@ synth = "build/cover/tree/build/synth/shale_blc.v"
 def = "build/cover/tree/build/final.def"
 gds = "build/cover/tree/build/final.gds"
 
-# the outline at 52% starting utilization, derived in the specification (Cover-screen derivative)
+# the cover pipe takes either release: the same ports, pins, pin order and outline as release 1.4
+[frozen]
+start = "build/cover/base/build/floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.4.1 is a new layout of the derivative; only the abstract that the parent sees is kept, and it is release 1.4's, rebuilt from 1.4's synthesis and floorplan"
+
+# release 1.4's outline, derived at 52% starting utilization in the specification (Cover-screen derivative)
 [[goal]]
 figure = "die_area_um2"
 min = 23201
