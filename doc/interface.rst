@@ -141,7 +141,11 @@ while ``m_axis_tready`` stays high. It is low:
   loaded and the first window of the next frame is loaded, for the time given
   in :doc:`specification`, Frame control,
 * for the same steps when a commit arrives while the block waits for a frame,
-* after a line that ends early, until the next line's window is loaded,
+* after a line that ends early, until the next line's window is loaded, for
+  the time given in :doc:`specification`, Upsampler window,
+* in releases 1.3.2 and 1.4.1, also within a line while a window load waits
+  for a grid cell that the filter has not yet written (:doc:`specification`,
+  Grid read order),
 * when the output buffer is full because ``m_axis_tready`` was low.
 
 The block weighs each input pixel by its luma, with the BT.2020 weights from

@@ -11,14 +11,20 @@ and by the commit that records that run.
      - signed-off run
      - run made at commit
      - recorded by commit
+   * - 1.4.1
+     - r22, in the development build
+     - 826d4d5
+     - RECORDING_COMMIT
+   * - 1.3.2
+     - r22, in the development build
+     - 9b0b7d1
+     - RECORDING_COMMIT
    * - 1.4
-     - r20, in the development build; passed again in r21, the build of a clean clone (the single
-       ``make signoff`` is to come)
+     - r20, in the development build; passed again in r21, the build of a clean clone
      - 5bb5b08
      - 3f2fc36 (r20), 345655c (r21)
    * - 1.3.1
-     - r19, in the development build; passed again in r21, the build of a clean clone (the single
-       ``make signoff`` is to come)
+     - r19, in the development build; passed again in r21, the build of a clean clone
      - 188be6d (r19), 5bb5b08 (r21)
      - 188be6d (r19), 345655c (r21)
    * - 1.3
@@ -37,6 +43,121 @@ and by the commit that records that run.
      - r09
      - 9d0fd91
      - 7131461
+
+Releases 1.2, 1.3, 1.3.1 and 1.4 are built and signed off by ``make signoff`` at commit 6e9c1ec, whose build
+holds all six releases up to 1.4. From commit 17c7490 on the port hold step of the routed repair is mended, so a
+build of 1.2 or 1.3 from a later commit would not be the signed-off layout, and from commit 9b0b7d1 on the build
+holds releases 1.0, 1.1, 1.3.2 and 1.4.1. The makefiles of 1.2 to 1.3.1 (``grade/``, ``spare/``, ``eco/eco2.mk``)
+stay in the tree for that reason, outside ``make signoff`` and CI.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 is release 1.4 with the grid reads held behind the filter's writes (:doc:`specification`, Grid
+read order): a frame of short lines right after a well-formed frame is corrected from the complete grid of that
+frame, where release 1.4 could read cells that the filter had not yet written. It is a new layout of the
+derivative on release 1.4's die and pins, and its abstract equals 1.4's byte for byte. The RTL change is
+``cover/03_grid_reads.patch``, and ``cover/04_grid_reads_bench.patch`` adds the run ``grid_tail``.
+
+Release 1.4.1 is signed off by run r22 in the development build at commit 826d4d5: SIGNOFF PASS, 30 checks
+(run record *r22: releases
+1.3.2 and 1.4.1*).
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value (run r22)
+   * - setup at SS, func and shift
+     - +31.4 ps, +4,734.0 ps
+   * - hold at FF
+     - +3.9 ps (to a grid SRAM data pin), output ports +53.0 ps
+   * - throughput, latency
+     - 1.062 Gpixel/s (at least 1.06), 18 cycles
+   * - clock: sign-off mean; own check at SS, TT, FF; insertion and skew at SS
+     - 235.5 ps; 233.1, 172.0, 138.2 ps; 246.9 ps and 26.2 ps
+   * - cells
+     - 48,762 synthesized, 53,323 placed; SLVT 0; gated flops 98.3%
+   * - spares
+     - 60 clusters, 780 spares (1.46% of placed cells), every judged cell within 12.7 um
+   * - power at TT
+     - 51.5 mW (SRAMs 32.8 mW); standard cells 19.06 mW at full load, half load 54.2%, idle 6.9%
+   * - static drop
+     - VDD 1.44%, VSS 0.92%
+   * - longest wait after a short line, ``grid_tail``
+     - 85 cycles (24 at three taps)
+
+Changes for the integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A short line right after a well-formed frame can hold ``s_axis_tready`` low for longer, until the filter has
+  written the cells that the next window reads (:doc:`specification`, Upsampler window). A well-formed frame
+  never waits.
+* New timing models in ``views/1.4.1/``; the abstract, the strap places and the feed points are 1.4's.
+* The clock tree takes a common trunk at its root buffer in place of 1.4's root cell, and meets the same target.
+
+Open items
+~~~~~~~~~~
+
+Of the 422 cells inside the SRAM channels and halos, 247 lie more than 15 um from a cluster (up to 49.0 um). The worst hold at FF, 3.9 ps inside the block to a grid SRAM data pin, rests on the SRAMs' typical timing view. The sign-off's clock latency, 235.5 ps, lies 1.1 ps under the goal's upper bound. ``grid_tail`` without the read order gets only three pixels wrong on the derivative, so a change to the filter's timing could hide the fault from it. The sampled DRC has run only the sign-off's draw, 52 of 260 windows, without a judged marker. The open items of 1.4 stay open.
+
+Release 1.3.2
+-------------
+
+Release 1.3.2 is release 1.3.1's function with the grid reads held behind the filter's writes
+(:doc:`specification`, Grid read order), laid out afresh with spare cells in its base, on the die and pins that
+releases 1.1 to 1.3.1 share. Its abstract equals 1.2's byte for byte, so it is a drop-in for releases 1.2 to
+1.3.1. It is built in ``build/order/tree`` from the patches of 1.3.1 and then ``order/01_grid_reads.patch`` and
+``order/02_grid_reads_bench.patch`` (``order/order.mk``), and signed off with ``signoff/shale_blc_order.toml``.
+Its routed repair takes the mended port hold step, so every data port keeps at least release 1.1's hold slack
+at FF, outputs included.
+
+Release 1.3.2 is signed off by run r22 in the development build at commit 9b0b7d1: SIGNOFF PASS, 30 checks
+(run record *r22: releases 1.3.2 and 1.4.1*).
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value (run r22)
+   * - setup at SS, func and shift
+     - +48.0 ps, +4,727.2 ps
+   * - hold at FF
+     - +4.2 ps (to a grid SRAM data pin), output ports +50.6 ps; every data port at or above 1.1's slack, least
+       margin +0.78 ps (``m_axis_tdata[1]``)
+   * - throughput, latency
+     - 1.219 Gpixel/s (at least 1.215), 18 cycles
+   * - clock: sign-off mean; own check at SS, TT, FF; insertion and skew at SS
+     - 229.8 ps; 232.0, 170.9, 136.4 ps; 261.3 ps and 46.6 ps
+   * - cells
+     - 49,856 synthesized, 55,778 placed; SLVT 0; gated flops 98.3%
+   * - spares
+     - 62 clusters, 806 spares (1.45% of placed cells), every judged cell within 11.8 um
+   * - power at TT
+     - 69.0 mW (SRAMs 46.6 mW); standard cells 22.82 mW at full load, half load 54.4%, idle 7.3%
+   * - static drop
+     - VDD 1.59%, VSS 1.35%
+   * - longest wait after a short line, ``grid_tail``
+     - 517 cycles (611 at three taps)
+
+Changes for the integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A short line right after a well-formed frame can hold ``s_axis_tready`` low for longer, as for 1.4.1.
+* The outputs' hold slack at FF is at least 1.1's, where 1.2 to 1.3.1 had up to 17.6 ps less; the timing models
+  in ``views/1.3.2/`` give the new arcs.
+* A new base: a later metal-only change takes release 1.3.2's base and its 806 spares, not 1.3's.
+
+Open items
+~~~~~~~~~~
+
+Of the 505 cells inside the SRAM channels and halos, 321 lie more than 15 um from a cluster (up to 49.4 um); no spare may stand in a channel. The worst hold at FF, 4.2 ps inside the block to a grid SRAM data pin, rests on the SRAMs' typical timing view. The sampled DRC has run only the sign-off's draw, 55 of 273 windows, without a judged marker. No run makes a column refill wait for the filter (:doc:`verification`, Known weaknesses). The bench's twelve runs take 45 s, over the 40 s that the sign-off's note asks for. The open items of 1.3 stay open but the outputs' hold, which 1.3.2 holds to 1.1's.
 
 Release 1.4
 -----------
@@ -167,7 +288,9 @@ Open items
 
 The 343 cells inside the SRAM channels that lie more than 15 um from a cluster (up to 49.3 um) are outside the
 spare population's reach; no spare may stand in a channel. The sampled DRC has covered 117 of 273 windows in
-three draws. The open items of 1.2 stay open.
+three draws. The outputs' hold slack at FF is further under 1.1's than in 1.2, for the cause given there: 27
+outputs, up to 17.6 ps on ``m_axis_tdata[19]`` (40.4 against 58.1 ps), read in run r22 on the layout as built at
+commit 6e9c1ec; release 1.3.1 has the same figures. The open items of 1.2 stay open.
 
 Release 1.2
 -----------
@@ -221,15 +344,17 @@ Changes for the integrator
 * The abstract equals that of 1.1 byte for byte.
 * New timing models in ``views/1.2/`` (SS, TT, FF, and shift mode at SS and FF), whose port arcs differ from
   1.1's; a parent built for 1.1 is to be timed again with them. Every functional data input keeps at least
-  1.1's hold slack at FF against the budget; outputs keep at least 42.5 ps. See :doc:`integration`,
-  Release 1.2.
+  1.1's hold slack at FF against the budget; outputs keep at least 42.5 ps, but not 1.1's (see Open items).
+  See :doc:`integration`, Release 1.2.
 * Power rises with the clock: 69.0 mW against 61.4 mW for 1.1.
 
 Open items
 ~~~~~~~~~~
 
-The open items of 1.1 stay open. The output ports' hold slack at FF is not held to 1.1's (up to 13.2 ps less
-on ``m_axis_tdata``, still at least 42.5 ps against the budget). The common trunk serves the tree target and
+The open items of 1.1 stay open. The output ports' hold slack at FF is not held to 1.1's: 14 outputs have up to
+13.2 ps less on ``m_axis_tdata``, still at least 42.5 ps against the budget, because the port hold step gave an
+output a positive minimum delay, which the hold repair took as slack, so it added no cell at the outputs
+(release 1.3.2 takes the mended step). The common trunk serves the tree target and
 gains no setup; a shorter tree under a longer shared trunk was not tried. The sampled DRC has not covered
 every window of either layout (run record *DRC draws on releases 1.1 and 1.2*). The block has not been timed
 flat inside a parent, where its hold slack at FF inside the block (6.8 ps) may read worse (:doc:`integration`,

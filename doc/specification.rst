@@ -302,8 +302,15 @@ loaded during the current line, so a line starts with no wait. The first
 window of a frame is loaded in the gap before the frame starts.
 
 A line that ends early (TLAST before W pixels) can leave the next line's
-window unloaded. ``s_axis_tready`` is then held low until it is loaded. This
-is the only case in which a frame's pixels wait for the upsampler.
+window unloaded. ``s_axis_tready`` is then held low until it is loaded, for
+at most 22 cycles counted from the cycle after the line's last pixel. In
+releases 1.3.2 and 1.4.1 a window load also waits for any cell that the filter
+has not yet written (`Grid read order (releases 1.3.2 and 1.4.1)`_). The wait
+after a short line then ends at most 22 cycles after the filter has written
+the cells of the next line's window, and so at most 75 C + 62 cycles after
+the last pixel of the frame before, where C is the number of grid columns
+(3,437 cycles at 45 columns). These are the only cases in which a frame's
+pixels wait for the upsampler.
 
 Frame control
 -------------
@@ -686,10 +693,15 @@ and it changes no setup or hold slack; it moves only the arrival to which the pa
 balanced.
 
 Ports. A parent built for release 1.1 is to keep the hold slack that release 1.1 had at each data port at
-FF: the routed repair reads 1.1's hold slack of every functional data port (``flow/port_hold.tcl``) and, where
-the grade's is smaller, moves that port's minimum delay while the hold repair runs. Every input then ends at
-or above 1.1's slack. The hold repair does not add cells on the paths to output ports, so an output keeps the
-slack it has: at least 42.5 ps against the budget, up to 13.2 ps under 1.1's (run record r12).
+FF. The routed repair reads 1.1's hold slack of every functional data port (``flow/port_hold.tcl``). Where the
+grade's is under 1.1's plus 1 ps, the port takes a negative minimum delay of 1.1's slack less 5 ps while the
+hold repair runs, which lowers its slack by that much at an input and at an output alike, so the repair's
+6 ps margin leaves it above 1.1's slack. Release 1.3.2 is built this way, and every port of it ends at or
+above 1.1's slack (``make order-port-hold``, run r22). Releases 1.2, 1.3 and 1.3.1 were built while the step
+gave an output a positive minimum delay, which raised the slack that the repair saw, so the repair added no
+cell at a short output. Their inputs end at or above 1.1's slack, but 14 outputs of release 1.2 stay up to
+13.2 ps under it, and 27 outputs of releases 1.3 and 1.3.1 up to 17.6 ps (``m_axis_tdata[19]``, 40.4 against
+58.1 ps), with at least 38.0 ps against the budget (run r22).
 
 Floorplan. The die and the signal pins are those of release 1.1's final DEF (``flow/def_pins.py``), taken
 as they stand instead of being sized and placed afresh. The macros, taps, supply grid and scan are built as
@@ -941,3 +953,53 @@ release's tree changes, since in none of them did ``ring_clk`` pass ``clk``.
 Budgets. Four SRAMs draw 4 mW less than six for static drop. The standard cells are packed a little tighter than
 in release 1.0, because the channels shrink less than the die. The power ratios, the gated-flop share and the
 SLVT share are measured again on the routed derivative.
+
+Grid read order (releases 1.3.2 and 1.4.1)
+------------------------------------------
+
+Every pixel of a frame takes its gain from the complete grid of the frame before, whatever the frame's line
+lengths. A window load (a frame's first window, the next line's window or a column refill) reads a cell of
+the grid that the filter is still writing only once the filter has written that cell, and ``s_axis_tready``
+stays low while such a read waits. Release 1.3.2 is the function of release 1.3.1 with this order, laid out
+afresh with spare cells in its base, pin for pin a drop-in for releases 1.2 to 1.3.1. Release 1.4.1 is the
+derivative 1.4 with this order. Every other target stands as for the release it follows.
+
+Hazard. At the end of a frame the filter still has the last three grid rows to filter, because row i waits for
+row i + 2, and it takes 25 cycles a cell. The next frame's first lines are corrected from the rows before
+them, which are complete. Lines of at least 128 pixels reach a row of that tail only after the filter has
+written it, but lines of one pixel, which the window loads limit to one every 22 cycles, can reach it first:
+at five grid rows and 45 columns, from line 49 (four taps), about 1,100 cycles after the last pixel of the
+frame before, while the first words of grid row 3 are final about 1,200 cycles after it. Until then a word
+holds an older frame's cells or the zeros of a row's early write. Releases 1.0 to 1.3.1 and 1.4 have no read
+order and read such words.
+
+Logic. The filter keeps a pointer to the first cell that is not yet in the grid store (``gs_written_addr``,
+``gs_written_macro`` and ``gs_written_slot``). At every word write it takes the pack pointer, which counts
+the early writes at the end of a row as well as the full words. While the filter is busy (``gs_wr_open``),
+the grid store refuses a read of the filter's grid at or past that pointer, as it refuses a read that meets
+a write, and the request stays until it is granted. A refused read sets ``gs_rd_wait`` for the next cycle,
+and frame control then holds ``s_axis_tready`` low within a line as well as after it. A column refill has 32
+pixels until its column is needed, and the hold stops the stream two cycles after a refusal, so no pixel
+overtakes its refill. The RTL changes are ``order/01_grid_reads.patch`` for the block and
+``cover/03_grid_reads.patch`` for the derivative, whose macro index is one bit.
+
+Figures. The filter writes the last cell of a grid 75 C + 40 cycles after the frame's last pixel, where C is
+the number of grid columns: 3,415 cycles at 45 columns and 2,590 at the derivative's 34 (run r22). A
+well-formed frame never waits: its first window reads grid rows 0 and 1, which are written before its gap,
+and its lines reach the tail rows thousands of cycles after the filter has written them. Its latency stays 18
+cycles, its gap at most 32 cycles and its rate one pixel a cycle. After a well-formed frame of 1440 x 160
+(five grid rows), lines of one pixel wait up to 517 cycles at four taps and 611 at three, and after one of
+1056 x 160 on the derivative (33 columns) up to 85 and 24 cycles. At 1440 x 164 and 1440 x 192 (six and seven
+grid rows) they reach each tail row after the filter has written it and wait at most 22 cycles, as after any
+short line.
+
+Layout. Both releases are laid out afresh by the flow of release 1.3, each on the die and pins of the release
+it replaces, so the abstract is unchanged byte for byte: release 1.3.2 takes those of release 1.1, as 1.2 to
+1.3.1 did, and release 1.4.1 those of release 1.4, whose floorplan the build makes again from 1.4's own
+synthesis (``build/cover/base``). Both meet the tree target of releases 1.2 and 1.3 with a common trunk of one
+buffer at the root buffer of ``clk`` (``CLOCK_TRUNK_AT=root``). There the trunk's new wires are short, so the
+routed stage's reading of the mean, taken before they are routed, holds for the final layout (to 1.5 ps in run
+r22). A trunk at the pin, as in release 1.3, adds the long wire down to the root, which that reading misses.
+
+Derivative. Release 1.4.1's views are checked against release 1.3.2's, since the chip takes those two
+macros, and no name in them is that of another object there.

@@ -137,6 +137,47 @@ a macro, and eleven of the twelve other runs catch it too. Eight of the twelve a
 a write to the other macro of its grid, and a ``write_blocks`` that ignored the macro passed; the pauses were
 picked to catch it.
 
+Grid read order (releases 1.3.2 and 1.4.1)
+------------------------------------------
+
+``order/02_grid_reads_bench.patch`` and ``cover/04_grid_reads_bench.patch`` add run ``grid_tail``. It commits a
+configuration of 1440 x 160 (1056 x 160 on the derivative) with the curve 200 + 120k, every range, spatial and
+kernel entry 255 and a ratio of 1024, and then streams with ``s_axis_tvalid`` held high and ``m_axis_tready``
+high: two flat frames at 800, a frame at 800 with its lines 96 to 159 at 100, and a frame of 160 lines of one
+pixel at 500, each with TLAST. After about 8,000 idle cycles it repeats the sequence with three scene frames and
+a frame of one-pixel lines of noise. Every pixel is compared with the model, which corrects the one-pixel frames
+from the complete grid of the frame before. The run prints ``FIGURE grid_tail_wait_cycles``, the longest time
+that ``s_axis_tready`` stayed low after a line of a one-pixel frame. It runs alone as ``+test=grid_tail`` and,
+since the design description holds twelve runs, after ``both_resets`` (``+test=both_resets +grid_tail``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - tree
+     - result (run r22)
+   * - ``order-bench-tail``
+     - release 1.3.2, four taps
+     - ``BENCH PASS``, longest wait 517 cycles
+   * - ``order-bench-taps3``
+     - release 1.3.2 with ``SHALE_TAPS_X`` and ``SHALE_TAPS_Y`` 3
+     - ``BENCH PASS``, longest wait 611 cycles
+   * - ``order-bench-case``
+     - the same two without ``order/01_grid_reads.patch``, which must fail
+     - pixel mismatch in frame 4 at line 53 (four taps) and line 64 (three taps)
+   * - ``cover-bench-tail``
+     - release 1.4.1, four taps
+     - ``BENCH PASS``, longest wait 85 cycles
+   * - ``cover-bench-taps3``
+     - release 1.4.1 with three taps
+     - ``BENCH PASS``, longest wait 24 cycles
+   * - ``cover-bench-tail-case``
+     - the same two without ``cover/03_grid_reads.patch``, which must fail
+     - pixel mismatch in frame 4 at line 81 (four taps) and line 96 (three taps)
+
+The run ``largest_panel`` fails on a read that is held off without a write to its macro, so on release 1.4.1
+it also shows that none of its reads waits for the filter.
+
 Known weaknesses
 ----------------
 
@@ -152,6 +193,20 @@ Known weaknesses
   or wrong load, but cannot tell a loaded commit from a withdrawn one.
 * Writes that land in a pending commit window are resolved by reading the staging registers back.
 * ``scan_out`` is not checked by the bench; the scan shift simulation covers the chains.
+* On the derivative, ``grid_tail`` without the read order gets only three pixels wrong (lines 81 and 82 of the
+  flat frame 4 and line 81 of the noise frame), so a small change to the filter's timing could hide the fault
+  from it.
+* No run makes a column refill wait for the filter, and none shows the hold of ``s_axis_tready`` within a line
+  at a refill. A refill is first used 32 pixels after it starts, so only lines of 49 pixels or more use one,
+  and such lines reach each tail row thousands of cycles after the filter has written it. The hold is there
+  for the rule, and the argument rests on the tail's timing (:doc:`specification`, Grid read order).
+* The window memory keeps the rows of a frame's filter tail while the next frame's downsampler writes its own
+  rows into the same circular buffer. Lines of one pixel complete a grid row in about 700 cycles, so such a
+  frame can overwrite a row that the filter still reads for the frame before, at columns it reaches late in the
+  tail (the later columns of row 2 at 45 columns). The cells so computed are never read: a line reads the
+  columns near its pixels, and a line long enough to reach those columns completes its grid rows far later
+  than the filter. This was found by working through the RTL; no run reads such cells, and none checks a grid
+  after a frame of short lines.
 * The reset that meets the last grid write of a filter tail in run ``clk_reset`` is placed by a cycle count
   taken from a simulation of the RTL. A change to the filter's timing moves it off the write, and the lost reset
   of the grid write enable then survives the mutant draw again.

@@ -321,3 +321,18 @@ areas are those of the floorplan (the core is the die less the 1.08 um supply ri
      - 22,530
      - 23,202
      - :doc:`r21_clean_build`
+   * - r22
+     - 9b0b7d1
+     - releases 1.3.2 and 1.4.1, development build from an empty folder: the six releases rebuilt at bf14fe2,
+       the grid read order, the DEF comparison and port hold mended; 1.3.2 SIGNOFF PASS (30 checks), 1.4.1
+       SIGNOFF PASS (30 checks) on 1.4's die; every own check of both passed
+     - +48.0 (1.3.2), +31.4 (1.4.1)
+     - 0
+     - +4.2 (1.3.2, FF), +3.9 (1.4.1, FF)
+     - 0
+     - 0
+     - 9,150 (1.3.2), 8,789 (1.4.1)
+     - 4,799 (1.3.2), 3,394 (1.4.1)
+     - 25,058 (1.3.2), 22,530 (1.4.1)
+     - 25,766 (1.3.2), 23,202 (1.4.1)
+     - :doc:`r22_grid_reads`
