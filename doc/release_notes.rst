@@ -14,11 +14,11 @@ and by the commit that records that run.
    * - 1.4.1
      - r22, in the development build
      - 826d4d5
-     - RECORDING_COMMIT
+     - dd09714
    * - 1.3.2
      - r22, in the development build
      - 9b0b7d1
-     - RECORDING_COMMIT
+     - dd09714
    * - 1.4
      - r20, in the development build; passed again in r21, the build of a clean clone
      - 5bb5b08

@@ -53,8 +53,8 @@ and [views/1.4.1/](views/1.4.1/), and the integration notes, for a chip with bot
 
 | release | what it is | signed-off run | run made at commit | recorded by commit |
 |---|---|---|---|---|
-| 1.4.1 | 1.4 with the grid read order, a new layout on 1.4's die and pins | r22, development build | 826d4d5 | RECORDING_COMMIT |
-| 1.3.2 | 1.3.1 with the grid read order and the mended port hold, a new layout on 1.1's die and pins | r22, development build | 9b0b7d1 | RECORDING_COMMIT |
+| 1.4.1 | 1.4 with the grid read order, a new layout on 1.4's die and pins | r22, development build | 826d4d5 | dd09714 |
+| 1.3.2 | 1.3.1 with the grid read order and the mended port hold, a new layout on 1.1's die and pins | r22, development build | 9b0b7d1 | dd09714 |
 | 1.4 | `shale_blc_cover`, the cover-screen derivative | r20, development build; again in r21, a clean clone's build | 5bb5b08 | 3f2fc36 (r20), 345655c (r21) |
 | 1.3.1 | black-level pass-through, metal-only on 1.3 | r19, development build; again in r21 | 188be6d (r19), 5bb5b08 (r21) | 188be6d (r19), 345655c (r21) |
 | 1.3 | 1.2 with spare cells | r18 | fb73f92 | c2cd7eb |
