@@ -65,8 +65,10 @@ and [views/1.4.1/](views/1.4.1/), and the integration notes, for a chip with bot
 `make signoff` builds releases 1.0, 1.1, 1.3.2 and 1.4.1, signs them off two at a time, then runs the further
 checks and the own checks of the four. Releases 1.2, 1.3, 1.3.1 and 1.4 are built and signed off by
 `make signoff` at commit 6e9c1ec: from commit 17c7490 on the port hold step is mended, so a later build of 1.2
-or 1.3 would not be the signed-off layout. Their makefiles (`grade/grade.mk`, `spare/spare.mk`, `eco/eco2.mk`)
-and the scripts of the metal-only change of 1.3.1 stay in the tree, outside `make signoff` and CI. The detail of
+or 1.3 would not be the signed-off layout. Their targets (`grade`, `spare`, `eco2` and the others of
+`grade/grade.mk`, `spare/spare.mk` and `eco/eco2.mk`) and the scripts of the metal-only change of 1.3.1 stay in
+the tree, outside `make signoff` and CI; release 1.3.2 takes the settings of 1.2 and 1.3 and 1.1's pins and port
+hold figures from those makefiles, and CI runs the DEF comparison's cases of `eco/eco2.mk`. The detail of
 each release is in [doc/release_notes.rst](doc/release_notes.rst), and every run in [runs/runs.rst](runs/runs.rst).
 
 ## Closed and open
