@@ -242,6 +242,10 @@ Every own check and further check of both releases passed on the signed-off layo
      - 0 clashes against 1.3.2's views (129 shared structures identical); feed points as configured; 6
        conflicts, 3 side reads, every macro written 500 times at all 224 addresses
 
+CI (``.ci/run``, which runs ``make ci``) passed on a clean clone of commit 8bec655 with an empty HOME in 14 min
+7 s. A first try in a clone outside the project's parent folder failed at the derivative's ``--only lock``,
+which judged nothing there, since the locked limits were not beside it.
+
 Not done
 --------
 
