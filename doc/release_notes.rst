@@ -12,11 +12,11 @@ and by the commit that records that run.
      - run made at commit
      - recorded by commit
    * - 1.4.1
-     - r22, in the development build
+     - r22, in the development build; again in r23, one ``make signoff`` in a clean clone of acfaf52
      - 826d4d5
      - dd09714
    * - 1.3.2
-     - r22, in the development build
+     - r22, in the development build; again in r23, one ``make signoff`` in a clean clone of acfaf52
      - 9b0b7d1
      - dd09714
    * - 1.4

@@ -251,6 +251,7 @@ Not done
 
 Releases 1.0 and 1.1 were not signed off again. Their final DEFs, built again at commit a1cf87f, equal those
 rebuilt at bf14fe2 byte for byte (sha256): 1.0's routed repair ran again with the mended port hold step, which
-it does not take, and wrote the same database. The whole ``make signoff`` of the four releases now in the build was not run as one call. No run makes
+it does not take, and wrote the same database. The whole ``make signoff`` of the four releases now in the build was not run as one call in this run; run r23
+did that in a clean clone. No run makes
 a column refill wait for the filter (see the verification plan). The sampled DRC of both releases ran only the
 sign-off's draw.

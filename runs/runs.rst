@@ -336,3 +336,18 @@ areas are those of the floorplan (the core is the die less the 1.08 um supply ri
      - 25,058 (1.3.2), 22,530 (1.4.1)
      - 25,766 (1.3.2), 23,202 (1.4.1)
      - :doc:`r22_grid_reads`
+   * - r23
+     - acfaf52
+     - clean clone: one ``make signoff`` of 1.0, 1.1, 1.3.2 and 1.4.1 from an empty build folder in 166.6 min,
+       exit 0: SIGNOFF PASS for all four (record included) and every further and own check passed; final DEFs
+       equal to run r22's; at most 40.0 GB
+     - +48.0 (1.3.2), +31.4 (1.4.1)
+     - 0
+     - +4.2 (1.3.2, FF), +3.9 (1.4.1, FF)
+     - 0
+     - 0
+     - 9,150 (1.3.2), 8,789 (1.4.1)
+     - 4,799 (1.3.2), 3,394 (1.4.1)
+     - 25,058 (1.3.2), 22,530 (1.4.1)
+     - 25,766 (1.3.2), 23,202 (1.4.1)
+     - :doc:`r23_clean_signoff`

@@ -17,6 +17,9 @@ any grid cell that the filter has not yet written, where releases 1.0 to 1.3.1 a
 abstracts equal byte for byte. Release 1.3.2 also takes the mended port hold step, so every data port keeps
 release 1.1's hold slack at FF. Releases 1.3.2 and 1.4.1 each give **SIGNOFF PASS** (run r22, 30 checks)
 in the development build, and every own check passes on both ([runs/r22_grid_reads.rst](runs/r22_grid_reads.rst)).
+One `make signoff` in a clean clone of commit acfaf52 then built 1.0, 1.1, 1.3.2 and 1.4.1 from an empty build
+folder, byte for byte as in r22, and signed off all four with every further and own check passing, in 166.6 min
+and at most 40.0 GB (run r23, [runs/r23_clean_signoff.rst](runs/r23_clean_signoff.rst)).
 
 ## Targets
 
@@ -53,8 +56,8 @@ and [views/1.4.1/](views/1.4.1/), and the integration notes, for a chip with bot
 
 | release | what it is | signed-off run | run made at commit | recorded by commit |
 |---|---|---|---|---|
-| 1.4.1 | 1.4 with the grid read order, a new layout on 1.4's die and pins | r22, development build | 826d4d5 | dd09714 |
-| 1.3.2 | 1.3.1 with the grid read order and the mended port hold, a new layout on 1.1's die and pins | r22, development build | 9b0b7d1 | dd09714 |
+| 1.4.1 | 1.4 with the grid read order, a new layout on 1.4's die and pins | r22, development build; again in r23, one `make signoff` in a clean clone | 826d4d5 | dd09714 |
+| 1.3.2 | 1.3.1 with the grid read order and the mended port hold, a new layout on 1.1's die and pins | r22, development build; again in r23 | 9b0b7d1 | dd09714 |
 | 1.4 | `shale_blc_cover`, the cover-screen derivative | r20, development build; again in r21, a clean clone's build | 5bb5b08 | 3f2fc36 (r20), 345655c (r21) |
 | 1.3.1 | black-level pass-through, metal-only on 1.3 | r19, development build; again in r21 | 188be6d (r19), 5bb5b08 (r21) | 188be6d (r19), 345655c (r21) |
 | 1.3 | 1.2 with spare cells | r18 | fb73f92 | c2cd7eb |
@@ -86,9 +89,6 @@ Open:
 - Releases 1.2, 1.3 and 1.3.1 stay as signed off, with the outputs' hold at FF under 1.1's because their port
   hold step raised an output's slack as the repair saw it: 14 outputs of 1.2 up to 13.2 ps, 27 of 1.3 and 1.3.1
   up to 17.6 ps (run r22). Release 1.3.2 holds every port to 1.1's.
-- Releases 1.0 and 1.1 were not signed off again in run r22. Their layouts were rebuilt at commit bf14fe2, with
-  views equal to the committed ones, and their final DEFs built at commit a1cf87f are equal to those byte for
-  byte.
 - Cells inside the SRAM channels and halos are not within 15 um of a spare: 321 of 505 in 1.3.2 (up to
   49.4 um) and 247 of 422 in 1.4.1 (up to 49.0 um), since no spare may stand in a channel.
 - The sampled DRC of 1.3.2 and 1.4.1 has run only the sign-off's draws (55 of 273 and 52 of 260 windows),
