@@ -144,29 +144,28 @@ check-latency: build/final.odb build/final.spef flow/check_latency.tcl
 	fi
 	@grep -E '^check_latency: .* FAIL' build/logs/check_latency_bad.log
 
-# the six releases in one call: release 1.0 from the RTL to GDS and its views, release 1.1 as the ECO
-# on its final database, release 1.2 from its own synthesis to GDS, release 1.3 as 1.2 with spare cells,
-# release 1.3.1 as the metal-only change on 1.3's final database, and the derivative 1.4 from its own
-# synthesis to GDS, each with its views; then the sign-off runs, the reports, the further checks of 1.1,
-# 1.3.2 and 1.4.1, and the own checks of all four. A sign-off run holds 12 to 21 GB here, and two side by
-# side reached 40.8 GB of the machine's 47 GB (run r18), so they run two at a time on seven cores each: 1.0
-# and 1.1, then 1.3.2 and 1.4.1, and then the reports and the own checks, which read no sign-off result
-# (four jobs of two checks of two threads). Releases 1.2, 1.3, 1.3.1 and 1.4 are built and signed off at
-# the commit that the README names.
+# the four releases in one call: release 1.0 from the RTL to GDS and its views, release 1.1 as the ECO
+# on its final database, and releases 1.3.3 and 1.4.2 each from its own synthesis to GDS, each with its
+# views; then the sign-off runs, the reports, the further checks of 1.1, 1.3.3 and 1.4.2, and the own
+# checks of all four. A sign-off run holds 12 to 21 GB here, and two side by side reached 40.8 GB of the
+# machine's 47 GB (run r18), so they run two at a time on seven cores each: 1.0 and 1.1, then 1.3.3 and
+# 1.4.2, and then the reports and the own checks, which read no sign-off result (four jobs of two checks of
+# two threads). Releases 1.2 to 1.3.2, 1.4 and 1.4.1 are built and signed off at the commits that the
+# README names.
 OWN_CHECKS = check-floorplan check-clock reset-x scan-shift gated-share slvt-share power-ratios
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 7
 CHECK_JOBS ?= 2
 CHECK_THREADS ?= 2
 SIGNOFF_FAILED = build/signoff.failed build/eco1/signoff.failed build/order/signoff.failed build/cover/signoff.failed
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.3.2 signoff-1.4.1 signoff-own checks-1.0 checks-1.1 checks-1.3.2 checks-1.4.1
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.3.3 signoff-1.4.2 signoff-own checks-1.0 checks-1.1 checks-1.3.3 checks-1.4.2
 signoff: build/final.gds views runs/layout.png eco1-design eco1-views eco1-image order-design order-views order-image \
 		cover-design cover-views cover-image
 	rm -f $(SIGNOFF_FAILED) build/own_checks.failed
 	$(MAKE) --no-print-directory -j 2 signoff-1.0 signoff-1.1
-	$(MAKE) --no-print-directory -j 2 signoff-1.3.2 signoff-1.4.1
+	$(MAKE) --no-print-directory -j 2 signoff-1.3.3 signoff-1.4.2
 	$(MAKE) --no-print-directory signoff-own
-	@failed=0; for release in 1.0:build 1.1:build/eco1 1.3.2:build/order 1.4.1:build/cover; do \
+	@failed=0; for release in 1.0:build 1.1:build/eco1 1.3.3:build/order 1.4.2:build/cover; do \
 		if [ -e $${release#*:}/signoff.failed ]; then \
 			echo "make signoff: the sign-off run or a further check of release $${release%%:*} failed"; failed=1; \
 		fi; \
@@ -174,18 +173,20 @@ signoff: build/final.gds views runs/layout.png eco1-design eco1-views eco1-image
 	if [ -e build/own_checks.failed ]; then echo "make signoff: an own check failed (see above)"; failed=1; fi; \
 	exit $$failed
 
-# the reports, the further checks of 1.1, 1.3.2 and 1.4.1, and the own checks of the four releases side by
+# the reports, the further checks of 1.1, 1.3.3 and 1.4.2, and the own checks of the four releases side by
 # side; a failure is written down and the rest still runs
 signoff-own:
 	$(MAKE) --no-print-directory reports || touch build/signoff.failed
 	$(MAKE) --no-print-directory -k eco1-reports eco1-equivalence eco1-except-check eco1-bench-luma eco1-bench-case \
 		eco1-views-check || touch build/eco1/signoff.failed
 	$(MAKE) --no-print-directory -k order-reports order-equivalence order-views-check order-population order-port-hold \
-		order-bench-tail order-bench-case order-bench-taps3 def-compare-case || touch build/order/signoff.failed
+		order-bench-tail order-bench-case order-bench-taps3 order-bench-window order-bench-window-taps3 \
+		order-bench-window-case order-bench-window-heights def-compare-case || touch build/order/signoff.failed
 	$(MAKE) --no-print-directory -k cover-reports cover-equivalence cover-views-check cover-population cover-sources \
 		cover-bench-largest cover-bench-case cover-bench-tail cover-bench-tail-case cover-bench-taps3 \
+		cover-bench-window cover-bench-window-taps3 cover-bench-window-case cover-bench-window-heights \
 		|| touch build/cover/signoff.failed
-	$(MAKE) --no-print-directory -k -j 4 checks-1.0 checks-1.1 checks-1.3.2 checks-1.4.1 || touch build/own_checks.failed
+	$(MAKE) --no-print-directory -k -j 4 checks-1.0 checks-1.1 checks-1.3.3 checks-1.4.2 || touch build/own_checks.failed
 
 signoff-1.0:
 	signoff run signoff/shale_blc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/signoff.failed
@@ -193,11 +194,11 @@ signoff-1.0:
 signoff-1.1:
 	signoff run signoff/shale_blc_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/eco1/signoff.failed
 
-signoff-1.3.2:
+signoff-1.3.3:
 	@mkdir -p build/order
 	signoff run signoff/shale_blc_order.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/order/signoff.failed
 
-signoff-1.4.1:
+signoff-1.4.2:
 	@mkdir -p build/cover
 	signoff run signoff/shale_blc_cover.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch build/cover/signoff.failed
 
@@ -207,10 +208,10 @@ checks-1.0:
 checks-1.1:
 	$(MAKE) --no-print-directory eco1-checks ECO_JOBS=$(CHECK_JOBS) CHECK_THREADS=$(CHECK_THREADS)
 
-checks-1.3.2:
+checks-1.3.3:
 	$(MAKE) --no-print-directory order-checks ORDER_JOBS=$(CHECK_JOBS) CHECK_THREADS=$(CHECK_THREADS)
 
-checks-1.4.1:
+checks-1.4.2:
 	$(MAKE) --no-print-directory cover-checks COVER_JOBS=$(CHECK_JOBS) CHECK_THREADS=$(CHECK_THREADS)
 
 # other draws of the sign-off's sampled DRC on a release's final layout, one after another, each with
@@ -268,10 +269,11 @@ check-floorplan: build/placed.def
 
 # continuous integration: the bench under sign-off with coverage and mutants, the flow through
 # placement with its own checks, the proof of the placed netlist and the early sign-off; then the
-# patched bench of release 1.1 on the patched RTL; the frames of one-pixel lines of 1.3.2 and 1.4.1 at four
-# and three taps and their cases without the read order, the DEF comparison's cases, the largest-panel run
-# of 1.4.1 and its case; the bench of 1.3.2 and the locks of 1.3.2 and 1.4.1 under the sign-off; and the
-# early sign-offs of 1.3.2 and 1.4.1 on their synthesis
+# patched bench of release 1.1 on the patched RTL; the frames of one-pixel lines of 1.3.3 and 1.4.2 at four
+# and three taps and their cases without the read order, the DEF comparison's cases, the frames of short
+# lines with a full line 31 at four and three taps and several panel heights and their cases without the
+# window hold, the largest-panel run of 1.4.2 and its case; the bench of 1.3.3 and the locks of 1.3.3 and
+# 1.4.2 under the sign-off; and the early sign-offs of 1.3.3 and 1.4.2 on their synthesis
 .PHONY: ci
 ci:
 	signoff run signoff/shale_blc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci
@@ -281,9 +283,11 @@ ci:
 	$(MAKE) eco1-design eco1-bench-luma eco1-bench-case
 	signoff run signoff/shale_blc_eco1.toml --only lock,design,bench -j 8 --out build/eco1/signoff_ci
 	$(MAKE) order-design order-bench-tail order-bench-case order-bench-taps3 def-compare-case
+	$(MAKE) order-bench-window order-bench-window-taps3 order-bench-window-case order-bench-window-heights
 	signoff run signoff/shale_blc_order.toml --only lock,design,bench -j 8 --out build/order/signoff_ci
 	$(MAKE) order-early
 	$(MAKE) cover-design cover-bench-largest cover-bench-case cover-bench-tail cover-bench-tail-case cover-bench-taps3
+	$(MAKE) cover-bench-window cover-bench-window-taps3 cover-bench-window-case cover-bench-window-heights
 	signoff run signoff/shale_blc_cover.toml --only lock -j 8 --out build/cover/signoff_lock
 	$(MAKE) cover-early
 

@@ -1,16 +1,17 @@
-# release 1.4.1: shale_blc_cover, the block for the cover-screen pipe, with four grid SRAMs and an outline
-# of its own, and with the grid reads held behind the filter's writes as in release 1.3.2. A copy of the
-# project with the patches of releases 1.1 and 1.3.1 and then its own is built in its own folder from its
-# own synthesis to GDS, with spare cells in its base as in release 1.3; its sign-off, views and own checks
-# run in the copy.
+# release 1.4.2: shale_blc_cover, the block for the cover-screen pipe, with four grid SRAMs and an outline
+# of its own, and with the grid reads and the lines that complete a grid row held behind the filter as in
+# release 1.3.3. A copy of the project with the patches of releases 1.1 and 1.3.1 and then its own is
+# built in its own folder from its own synthesis to GDS, with spare cells in its base as in release 1.3;
+# its sign-off, views and own checks run in the copy.
 COVER_TREE = build/cover/tree
 COVER_OUT = $(COVER_TREE)/build
 COVER_TOP = shale_blc_cover
 COVER_COPIED = $(GRADE_COPIED)
 COVER_INPUTS = $(shell find $(COVER_COPIED) -type f 2>/dev/null | sort)
 COVER_FIX = cover/03_grid_reads.patch
+COVER_WINDOW_FIX = cover/05_window_rows.patch
 COVER_PATCHES = $(ECO_PATCHES) eco/03_black_level.patch eco/04_black_level_bench.patch cover/01_cover_rtl.patch \
-	cover/02_cover_bench.patch $(COVER_FIX) cover/04_grid_reads_bench.patch
+	cover/02_cover_bench.patch $(COVER_FIX) cover/04_grid_reads_bench.patch $(COVER_WINDOW_FIX) cover/06_window_rows_bench.patch
 
 # the design description's hunk of eco/04 carries the grade's period, so the derivative's bench runs
 # come from its own patch
@@ -29,7 +30,8 @@ COVER_MAKE = $(MAKE) --no-print-directory -C $(COVER_TREE) $(COVER_VARS)
 # release 1.4's floorplan, from its own synthesis with its outline derived at 52% and release 1.0's pin
 # order, in a copy without the read order
 COVER_BASE_TREE = build/cover/base
-COVER_BASE_PATCHES = $(filter-out $(COVER_FIX) cover/04_grid_reads_bench.patch,$(COVER_PATCHES))
+COVER_BASE_PATCHES = $(filter-out $(COVER_FIX) cover/04_grid_reads_bench.patch $(COVER_WINDOW_FIX) cover/06_window_rows_bench.patch,\
+	$(COVER_PATCHES))
 COVER_BASE_VARS = DESIGN_TOP=$(COVER_TOP) SPARE_MIX=spare/mix.txt SPARE_RADIUS_UM=13 \
 	PIN_ORDER_FROM=$(abspath $(COVER_PINS)) PANEL_WIDTH=1080
 
@@ -76,7 +78,7 @@ cover-base: build/cover/base.done $(COVER_PINS)
 	$(MAKE) --no-print-directory -C $(COVER_BASE_TREE) $(COVER_BASE_VARS) build/floorplan.def
 $(COVER_BASE_TREE)/build/floorplan.def: cover-base
 
-# the die and signal pins of release 1.4, which release 1.4.1 keeps
+# the die and signal pins of release 1.4, which release 1.4.2 keeps
 $(COVER_BASE_PINS): $(COVER_BASE_TREE)/build/floorplan.def flow/def_pins.py
 	@mkdir -p $(dir $@)
 	python3 flow/def_pins.py $< $@
@@ -98,16 +100,16 @@ cover-views: cover
 	$(COVER_MAKE) views views-shift
 
 # the abstract must be release 1.4's, byte for byte, then the models against the block, the parent routing
-# trial on the abstract, and no name that release 1.3.2's views give to another object
+# trial on the abstract, and no name that release 1.3.3's views give to another object
 cover-views-check: cover-views cover-names
 	cmp views/1.4/$(COVER_TOP).lef $(COVER_OUT)/views/$(COVER_TOP).lef
 	$(COVER_MAKE) views-check views-shift-check parent-route
 
-# the views that are committed under views/1.4.1 and compared by the sign-off's rebuilt check
+# the views that are committed under views/1.4.2 and compared by the sign-off's rebuilt check
 COVER_VIEWS = $(COVER_TOP).lef $(foreach corner,ss tt ff shift_ss shift_ff,$(COVER_TOP)_$(corner).lib)
 cover-views-commit: cover-views
-	@mkdir -p views/1.4.1
-	cp $(addprefix $(COVER_OUT)/views/,$(COVER_VIEWS)) views/1.4.1/
+	@mkdir -p views/1.4.2
+	cp $(addprefix $(COVER_OUT)/views/,$(COVER_VIEWS)) views/1.4.2/
 
 cover-reports: cover
 	$(COVER_MAKE) reports
@@ -137,13 +139,13 @@ build/cover/reports/spares.txt: $(COVER_OUT)/final.gds spare/mix.txt flow/check_
 	grep -v -E 'not judged: [^0-9]' $@
 
 # the layout picture with the spare clusters outlined
-cover-image: runs/layout_1.4.1.png
-runs/layout_1.4.1.png: $(COVER_OUT)/final.gds flow/layout_image.py build/cover/reports/spares.txt
+cover-image: runs/layout_1.4.2.png
+runs/layout_1.4.2.png: $(COVER_OUT)/final.gds flow/layout_image.py build/cover/reports/spares.txt
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/layout_image.py --layers $(PLATFORM)/KLayout/asap7.lyp \
 		--mark build/cover/reports/clusters.txt $< $@
 
 # the drop's feed points in the configuration against the final layout's straps, and once against release
-# 1.3.2's, which must fail
+# 1.3.3's, which must fail
 .PHONY: cover-sources
 cover-sources: $(COVER_OUT)/final.gds flow/power_sources.py
 	@mkdir -p build/cover/reports
@@ -153,8 +155,8 @@ cover-sources: $(COVER_OUT)/final.gds flow/power_sources.py
 	$(call expect_failure,build/cover/cases/sources.log,python3 flow/power_sources.py $(ORDER_OUT)/final.def \
 		| diff build/cover/reports/sources_config.toml -,^[<>] )
 
-# the names in the derivative's views against release 1.3.2's, where a name in both must be the same
-# object, and then a via of other content and 1.3.2's library name planted in the derivative's set, which
+# the names in the derivative's views against release 1.3.3's, where a name in both must be the same
+# object, and then a via of other content and 1.3.3's library name planted in the derivative's set, which
 # must fail
 COVER_NAMES = python3 flow/view_names.py $(COVER_OUT)/views $(COVER_TOP) $(ORDER_OUT)/views shale_blc
 cover-names: cover-views order-views flow/view_names.py
@@ -180,19 +182,24 @@ cover-bench-case: build/cover/bench_case.done
 	$(call expect_failure,build/cover/bench/case.log,(cd $(COVER_BENCH_CASE) && $(COVER_LARGEST_RUN) 2>&1) | $(ECO_PASS_LINE),pixel mismatch in frame 3 )
 
 # the frames of one-pixel lines after a well-formed frame, on the release tree at four and at three taps,
-# and on copies without the read order, which must fail at both
+# and on copies without the read order and the window hold, which must fail at both
 COVER_TAIL_RUN = $(RTL_SIM) $(BENCH_SOURCES) $(SIM_TOP) shale_blc_tb +test=grid_tail
 COVER_TAIL_CASE = build/cover/tail_case
 COVER_TAPS3 = build/cover/taps3
 COVER_TAPS3_CASE = build/cover/taps3_case
 
+COVER_UNFIXED = $(filter-out $(COVER_FIX) $(COVER_WINDOW_FIX),$(COVER_PATCHES))
+
 build/cover/tail_copies.done: build/stamps/cover_tree.sha
-	rm -rf $(COVER_TAIL_CASE) $(COVER_TAPS3) $(COVER_TAPS3_CASE)
-	$(call cover_copy,$(COVER_TAIL_CASE),$(filter-out $(COVER_FIX),$(COVER_PATCHES)))
+	rm -rf $(COVER_TAIL_CASE) $(COVER_TAPS3) $(COVER_TAPS3_CASE) $(COVER_WINDOW_CASE) $(COVER_WINDOW_TAPS3_CASE)
+	$(call cover_copy,$(COVER_TAIL_CASE),$(COVER_UNFIXED))
 	$(call cover_copy,$(COVER_TAPS3),$(COVER_PATCHES))
 	$(call three_taps,$(COVER_TAPS3))
-	$(call cover_copy,$(COVER_TAPS3_CASE),$(filter-out $(COVER_FIX),$(COVER_PATCHES)))
+	$(call cover_copy,$(COVER_TAPS3_CASE),$(COVER_UNFIXED))
 	$(call three_taps,$(COVER_TAPS3_CASE))
+	$(call cover_copy,$(COVER_WINDOW_CASE),$(filter-out $(COVER_WINDOW_FIX),$(COVER_PATCHES)))
+	$(call cover_copy,$(COVER_WINDOW_TAPS3_CASE),$(filter-out $(COVER_WINDOW_FIX),$(COVER_PATCHES)))
+	$(call three_taps,$(COVER_WINDOW_TAPS3_CASE))
 	touch $@
 
 cover-bench-tail: build/cover/tree.done
@@ -206,3 +213,34 @@ cover-bench-taps3: build/cover/tail_copies.done
 cover-bench-tail-case: build/cover/tail_copies.done
 	$(call expect_failure,build/cover/bench/tail_case.log,(cd $(COVER_TAIL_CASE) && $(COVER_TAIL_RUN) 2>&1) | $(ECO_PASS_LINE),pixel mismatch in frame)
 	$(call expect_failure,build/cover/bench/tail_case_taps3.log,(cd $(COVER_TAPS3_CASE) && $(COVER_TAIL_RUN) 2>&1) | $(ECO_PASS_LINE),pixel mismatch in frame)
+
+# a frame of short lines whose line 31 is full, right after a well-formed frame, on the release tree at
+# four and at three taps and at the panel heights whose grid rows reach the window rows of the filter's
+# tail, and on copies with the read order but without the window hold, which must fail at both tap counts
+COVER_WINDOW_RUN = $(RTL_SIM) $(BENCH_SOURCES) $(SIM_TOP) shale_blc_tb +test=window_tail
+COVER_WINDOW_CASE = build/cover/window_case
+COVER_WINDOW_TAPS3_CASE = build/cover/window_taps3_case
+COVER_WINDOW_HEIGHTS = 320 352 384 416 512 544 576 608 640 2432
+
+.PHONY: cover-bench-window cover-bench-window-taps3 cover-bench-window-case cover-bench-window-heights \
+	cover-bench-window-height
+cover-bench-window: build/cover/tree.done
+	$(call simulate,build/cover/bench/window.log,(cd $(COVER_TREE) && $(COVER_WINDOW_RUN)),BENCH)
+	@grep '^FIGURE window_tail' build/cover/bench/window.log
+
+cover-bench-window-taps3: build/cover/tail_copies.done
+	$(call simulate,build/cover/bench/window_taps3.log,(cd $(COVER_TAPS3) && $(COVER_WINDOW_RUN)),BENCH)
+	@grep '^FIGURE window_tail' build/cover/bench/window_taps3.log
+
+cover-bench-window-case: build/cover/tail_copies.done
+	$(call expect_failure,build/cover/bench/window_case.log,(cd $(COVER_WINDOW_CASE) && $(COVER_WINDOW_RUN) 2>&1) | $(ECO_PASS_LINE),pixel mismatch in frame)
+	$(call expect_failure,build/cover/bench/window_case_taps3.log,(cd $(COVER_WINDOW_TAPS3_CASE) && $(COVER_WINDOW_RUN) 2>&1) | $(ECO_PASS_LINE),pixel mismatch in frame)
+
+cover-bench-window-heights: build/cover/tree.done
+	for height in $(COVER_WINDOW_HEIGHTS); do \
+		$(MAKE) --no-print-directory cover-bench-window-height WINDOW_HEIGHT=$$height || exit 1; \
+	done
+
+cover-bench-window-height:
+	$(call simulate,build/cover/bench/window_$(WINDOW_HEIGHT).log,(cd $(COVER_TREE) && $(COVER_WINDOW_RUN) +window_tail_height=$(WINDOW_HEIGHT)),BENCH)
+	@echo "height $(WINDOW_HEIGHT): $$(grep '^FIGURE window_tail' build/cover/bench/window_$(WINDOW_HEIGHT).log)"

@@ -1,13 +1,16 @@
-# release 1.3.2: release 1.3.1's function with the grid reads held behind the filter's writes, laid out
-# afresh with spare cells in its base as in release 1.3, on the die and pins of releases 1.1 to 1.3.1. A
-# copy of the project with the patches of release 1.3.1 and then its own is built in its own folder from
-# synthesis to GDS; its sign-off, views and own checks run in the copy.
+# release 1.3.3: release 1.3.1's function with the grid reads held behind the filter's writes and the lines
+# that complete a grid row held behind the filter's tail, laid out afresh with spare cells in its base as
+# in release 1.3, on the die and pins of releases 1.1 to 1.3.2. A copy of the project with the patches of
+# release 1.3.1 and then its own is built in its own folder from synthesis to GDS; its sign-off, views and
+# own checks run in the copy.
 ORDER_TREE = build/order/tree
 ORDER_OUT = $(ORDER_TREE)/build
 ORDER_COPIED = $(GRADE_COPIED)
 ORDER_INPUTS = $(shell find $(ORDER_COPIED) -type f 2>/dev/null | sort)
 ORDER_FIX = order/01_grid_reads.patch
-ORDER_PATCHES = $(ECO2_PATCHES) $(ORDER_FIX) order/02_grid_reads_bench.patch
+ORDER_WINDOW_FIX = order/03_window_rows.patch
+ORDER_PATCHES = $(ECO2_PATCHES) $(ORDER_FIX) order/02_grid_reads_bench.patch $(ORDER_WINDOW_FIX) \
+	order/04_window_rows_bench.patch
 # the trunk stands at the root buffer: at the pin, the routed wire to the root took the mean 7.4 ps past the
 # routed stage's reading and over the target (run r22)
 ORDER_VARS = $(GRADE_VARS) SPARE_MIX=spare/mix.txt CLOCK_TRUNK_AT=root
@@ -60,10 +63,10 @@ order-views-check: order-views
 	done > build/order/reports/arcs.txt
 	cat build/order/reports/arcs.txt
 
-# the views that are committed under views/1.3.2 and compared by the sign-off's rebuilt check
+# the views that are committed under views/1.3.3 and compared by the sign-off's rebuilt check
 order-views-commit: order-views
-	@mkdir -p views/1.3.2
-	cp $(addprefix $(ORDER_OUT)/views/,$(GRADE_VIEWS)) views/1.3.2/
+	@mkdir -p views/1.3.3
+	cp $(addprefix $(ORDER_OUT)/views/,$(GRADE_VIEWS)) views/1.3.3/
 
 order-reports: order
 	$(ORDER_MAKE) reports
@@ -106,29 +109,33 @@ $(ORDER_PORT_HOLD): $(ORDER_OUT)/final.gds flow/port_hold.tcl
 	mv $@.new $@
 
 # the layout picture with the spare clusters outlined
-order-image: runs/layout_1.3.2.png
-runs/layout_1.3.2.png: $(ORDER_OUT)/final.gds flow/layout_image.py build/order/reports/spares.txt
+order-image: runs/layout_1.3.3.png
+runs/layout_1.3.3.png: $(ORDER_OUT)/final.gds flow/layout_image.py build/order/reports/spares.txt
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/layout_image.py --layers $(PLATFORM)/KLayout/asap7.lyp \
 		--mark build/order/reports/clusters.txt $< $@
 
 # the frames of one-pixel lines after a well-formed frame, on the release tree at four and at three taps,
-# and on copies without the read order, which must fail at both
+# and on copies without the read order and the window hold, which must fail at both
 ORDER_TAIL_RUN = $(RTL_SIM) $(BENCH_SOURCES) $(SIM_TOP) shale_blc_tb +test=grid_tail +period_ns=0.820
 ORDER_CASE = build/order/bench_case
 ORDER_TAPS3 = build/order/taps3
 ORDER_TAPS3_CASE = build/order/taps3_case
+ORDER_UNFIXED = $(filter-out $(ORDER_FIX) $(ORDER_WINDOW_FIX),$(ORDER_PATCHES))
 define three_taps
 	sed -i -e 's/SHALE_TAPS_X 4/SHALE_TAPS_X 3/' -e 's/SHALE_TAPS_Y 4/SHALE_TAPS_Y 3/' $(1)/rtl/shale_blc_params.vh
 	grep -q 'SHALE_TAPS_X 3' $(1)/rtl/shale_blc_params.vh && grep -q 'SHALE_TAPS_Y 3' $(1)/rtl/shale_blc_params.vh
 endef
 
 build/order/bench_copies.done: build/stamps/order_tree.sha
-	rm -rf $(ORDER_CASE) $(ORDER_TAPS3) $(ORDER_TAPS3_CASE)
-	$(call order_copy,$(ORDER_CASE),$(filter-out $(ORDER_FIX),$(ORDER_PATCHES)))
+	rm -rf $(ORDER_CASE) $(ORDER_TAPS3) $(ORDER_TAPS3_CASE) $(ORDER_WINDOW_CASE) $(ORDER_WINDOW_TAPS3_CASE)
+	$(call order_copy,$(ORDER_CASE),$(ORDER_UNFIXED))
 	$(call order_copy,$(ORDER_TAPS3),$(ORDER_PATCHES))
 	$(call three_taps,$(ORDER_TAPS3))
-	$(call order_copy,$(ORDER_TAPS3_CASE),$(filter-out $(ORDER_FIX),$(ORDER_PATCHES)))
+	$(call order_copy,$(ORDER_TAPS3_CASE),$(ORDER_UNFIXED))
 	$(call three_taps,$(ORDER_TAPS3_CASE))
+	$(call order_copy,$(ORDER_WINDOW_CASE),$(filter-out $(ORDER_WINDOW_FIX),$(ORDER_PATCHES)))
+	$(call order_copy,$(ORDER_WINDOW_TAPS3_CASE),$(filter-out $(ORDER_WINDOW_FIX),$(ORDER_PATCHES)))
+	$(call three_taps,$(ORDER_WINDOW_TAPS3_CASE))
 	touch $@
 
 order-bench-tail: build/order/tree.done
@@ -142,3 +149,34 @@ order-bench-taps3: build/order/bench_copies.done
 order-bench-case: build/order/bench_copies.done
 	$(call expect_failure,build/order/bench/case.log,(cd $(ORDER_CASE) && $(ORDER_TAIL_RUN) 2>&1) | $(ECO_PASS_LINE),pixel mismatch in frame)
 	$(call expect_failure,build/order/bench/case_taps3.log,(cd $(ORDER_TAPS3_CASE) && $(ORDER_TAIL_RUN) 2>&1) | $(ECO_PASS_LINE),pixel mismatch in frame)
+
+# a frame of short lines whose line 31 is full, right after a well-formed frame, on the release tree at
+# four and at three taps and at the panel heights whose grid rows reach the window rows of the filter's
+# tail, and on copies with the read order but without the window hold, which must fail at both tap counts
+ORDER_WINDOW_RUN = $(RTL_SIM) $(BENCH_SOURCES) $(SIM_TOP) shale_blc_tb +test=window_tail +period_ns=0.820
+ORDER_WINDOW_CASE = build/order/window_case
+ORDER_WINDOW_TAPS3_CASE = build/order/window_taps3_case
+WINDOW_HEIGHTS = 320 352 384 416 512 544 576 608 640 3200
+
+.PHONY: order-bench-window order-bench-window-taps3 order-bench-window-case order-bench-window-heights
+order-bench-window: build/order/tree.done
+	$(call simulate,build/order/bench/window.log,(cd $(ORDER_TREE) && $(ORDER_WINDOW_RUN)),BENCH)
+	@grep '^FIGURE window_tail' build/order/bench/window.log
+
+order-bench-window-taps3: build/order/bench_copies.done
+	$(call simulate,build/order/bench/window_taps3.log,(cd $(ORDER_TAPS3) && $(ORDER_WINDOW_RUN)),BENCH)
+	@grep '^FIGURE window_tail' build/order/bench/window_taps3.log
+
+order-bench-window-case: build/order/bench_copies.done
+	$(call expect_failure,build/order/bench/window_case.log,(cd $(ORDER_WINDOW_CASE) && $(ORDER_WINDOW_RUN) 2>&1) | $(ECO_PASS_LINE),pixel mismatch in frame)
+	$(call expect_failure,build/order/bench/window_case_taps3.log,(cd $(ORDER_WINDOW_TAPS3_CASE) && $(ORDER_WINDOW_RUN) 2>&1) | $(ECO_PASS_LINE),pixel mismatch in frame)
+
+order-bench-window-heights: build/order/tree.done
+	for height in $(WINDOW_HEIGHTS); do \
+		$(MAKE) --no-print-directory order-bench-window-height WINDOW_HEIGHT=$$height || exit 1; \
+	done
+
+.PHONY: order-bench-window-height
+order-bench-window-height:
+	$(call simulate,build/order/bench/window_$(WINDOW_HEIGHT).log,(cd $(ORDER_TREE) && $(ORDER_WINDOW_RUN) +window_tail_height=$(WINDOW_HEIGHT)),BENCH)
+	@echo "height $(WINDOW_HEIGHT): $$(grep '^FIGURE window_tail' build/order/bench/window_$(WINDOW_HEIGHT).log)"

@@ -1,6 +1,6 @@
-# release 1.4.1: shale_blc_cover, the block for the cover-screen pipe with four grid SRAMs and an outline of
-# its own and the grid reads held behind the filter's writes, built in build/cover/tree from its own
-# synthesis with spare cells in its base
+# release 1.4.2: shale_blc_cover, the block for the cover-screen pipe with four grid SRAMs and an outline of
+# its own, and the grid reads and the lines that complete a grid row held behind the filter, built in
+# build/cover/tree from its own synthesis with spare cells in its base
 include = "signoff/shale_blc_cover.limits.toml"
 design = "build/cover/design.json"
 
@@ -13,7 +13,7 @@ gds = "build/cover/tree/build/final.gds"
 [frozen]
 start = "build/cover/base/build/floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4.1 is a new layout of the derivative; only the abstract that the parent sees is kept, and it is release 1.4's, rebuilt from 1.4's synthesis and floorplan"
+reason = "release 1.4.2 is a new layout of the derivative; only the abstract that the parent sees is kept, and it is release 1.4's, rebuilt from 1.4's synthesis and floorplan"
 
 # release 1.4's outline, derived at 52% starting utilization in the specification (Cover-screen derivative)
 [[goal]]
@@ -72,11 +72,11 @@ sources.VSS = [
 ]
 
 [[rebuilt]]
-committed = "views/1.4.1/shale_blc_cover.lef"
+committed = "views/1.4.2/shale_blc_cover.lef"
 built = "build/cover/tree/build/views/shale_blc_cover.lef"
 
 [[rebuilt]]
-committed = "views/1.4.1/shale_blc_cover_*.lib"
+committed = "views/1.4.2/shale_blc_cover_*.lib"
 built = "build/cover/tree/build/views/shale_blc_cover_*.lib"
 
 [[macro]]

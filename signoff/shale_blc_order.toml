@@ -1,5 +1,6 @@
-# release 1.3.2: release 1.3.1's function with the grid reads held behind the filter's writes, a new layout
-# with spare cells in its base, built in build/order/tree, pin for pin a drop-in for releases 1.2 to 1.3.1
+# release 1.3.3: release 1.3.1's function with the grid reads held behind the filter's writes and the lines
+# that complete a grid row held behind the filter's tail, a new layout with spare cells in its base, built
+# in build/order/tree, pin for pin a drop-in for releases 1.2 to 1.3.2
 include = "signoff/shale_blc_1220.limits.toml"
 design = "build/order/design.json"
 
@@ -9,11 +10,11 @@ def = "build/order/tree/build/final.def"
 gds = "build/order/tree/build/final.gds"
 
 # the parent takes any release from 1.2 on: the same ports, pins, pin order and outline as release 1.1,
-# which releases 1.2 to 1.3.1 keep
+# which releases 1.2 to 1.3.2 keep
 [frozen]
 start = "build/eco1/tree/build/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3.2 is a new layout of the same block; only the abstract that the parent sees is kept, and it is release 1.1's, which releases 1.2 to 1.3.1 took over"
+reason = "release 1.3.3 is a new layout of the same block; only the abstract that the parent sees is kept, and it is release 1.1's, which releases 1.2 to 1.3.2 took over"
 
 # the tree target: the mean clock arrival at the registers within 5 ps of release 1.1's 231.6 ps at SS,
 # since the neighbours' port flops are balanced to it
@@ -68,11 +69,11 @@ sources.VSS = [
 ]
 
 [[rebuilt]]
-committed = "views/1.3.2/shale_blc.lef"
+committed = "views/1.3.3/shale_blc.lef"
 built = "build/order/tree/build/views/shale_blc.lef"
 
 [[rebuilt]]
-committed = "views/1.3.2/shale_blc_*.lib"
+committed = "views/1.3.3/shale_blc_*.lib"
 built = "build/order/tree/build/views/shale_blc_*.lib"
 
 [[macro]]
