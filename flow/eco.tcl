@@ -110,9 +110,10 @@ if {[llength $swap_vt_list]} {
 }
 
 # the hold slack of each data port no less than an earlier release's, where its figures are given, so
-# that a parent built for that release keeps its hold margins. While the hold repair runs, a port short of
-# it takes a minimum delay that lowers its slack by its reference less 5 ps, so that the repair's margin of
-# 6 ps leaves it above the reference. A negative minimum delay lowers the slack at inputs and outputs alike.
+# that a parent built for that release keeps its hold margins. While the hold repair runs, a port less than
+# 4 ps above it takes a minimum delay that lowers its slack by its reference less 2 ps, so that the repair's
+# margin of 6 ps leaves it 4 ps above the reference. The routing after the repair moved an output's hold by up
+# to 2.4 ps (run r24). A negative minimum delay lowers the slack at inputs and outputs alike.
 if {[info exists ::env(PORT_HOLD_FROM)] && $::env(PORT_HOLD_FROM) ne ""} {
     set handle [open $::env(PORT_HOLD_FROM)]
     set moved 0
@@ -126,10 +127,10 @@ if {[info exists ::env(PORT_HOLD_FROM)] && $::env(PORT_HOLD_FROM) ne ""} {
             error "eco: cannot read the port hold line '$line'"
         }
         set slack [get_property $port slack_min]
-        if {$slack >= $reference + 1.0} {
+        if {$slack >= $reference + 4.0} {
             continue
         }
-        set shift [expr {max(0.0, $reference - 5.0)}]
+        set shift [expr {max(0.0, $reference - 2.0)}]
         set clock [expr {[string match ring_* $name] ? $ring_clock : $pixel_clock}]
         if {[get_property $port direction] eq "input"} {
             set_input_delay {*}$clock -min [expr {-$shift}] $port
