@@ -47,7 +47,7 @@ and run r16, the signed-off run of release 1.2, gave the same layout and figures
   that pin against the budget. Outputs are not held so, because the port hold step of this layout gave them a
   positive minimum delay, which the hold repair took as slack: their hold slack at FF is at least 42.5 ps
   against the budget, up to 13.2 ps less than 1.1's on ``m_axis_tdata`` (14 outputs). In releases 1.3 and 1.3.1
-  27 outputs are under 1.1's, by up to 17.6 ps. Release 1.3.2 holds every port to 1.1's slack.
+  27 outputs are under 1.1's, by up to 17.6 ps. Releases 1.3.2 and 1.3.3 hold every port to 1.1's slack.
 * Timing models: ``views/1.2/`` holds the Liberty models at SS, TT and FF and the shift-mode models at SS and
   FF. Against 1.1's, the first table value of each arc (smallest slew and load) moves as ``make grade-arcs``
   prints: at FF the hold arcs of ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast`` and ``rst_n`` fall by
@@ -125,33 +125,33 @@ derivative where this section gives none. The figures of this section come from 
 * Firmware: ``WIDTH`` and ``HEIGHT`` reset to 1080 and 2520, and a value of the field above these reads back as
   1080 or 2520 (:doc:`interface`, Cover-screen derivative).
 
-Releases 1.3.2 and 1.4.1
+Releases 1.3.3 and 1.4.2
 ------------------------
 
-Release 1.3.2 replaces release 1.3.1 in the primary pipe, and release 1.4.1 replaces release 1.4 in the
-cover-screen pipe (:doc:`specification`, Grid read order). Each is a new layout on the die and pins of the
-release it replaces, and each abstract equals that release's byte for byte (``make order-views-check`` and
-``make cover-views-check``), so the parent's floorplan, routing and supply stand. The figures of this section
-come from run r22.
+Release 1.3.3 replaces releases 1.3.1 and 1.3.2 in the primary pipe, and release 1.4.2 replaces releases 1.4 and
+1.4.1 in the cover-screen pipe (:doc:`specification`, Grid read order and Window rows). Each is a new layout on
+the die and pins of the release it replaces, and each abstract equals that release's byte for byte (``make
+order-views-check`` and ``make cover-views-check``), so the parent's floorplan, routing and supply stand. The
+figures of this section come from run r24.
 
 * Function: a frame of short lines right after a well-formed frame is corrected from the complete grid of that
   frame. ``s_axis_tready`` can then stay low after a short line until the filter has written the cells of the
-  next window, at most 75 C + 62 cycles after the last pixel of the frame before (C grid columns). A
-  well-formed frame never waits.
-* Clock: the mean arrival of ``clk`` at the registers is 229.8 ps (1.3.2) and 235.5 ps (1.4.1) at SS in the
-  sign-off, and 232.0, 170.9 and 136.4 ps (1.3.2) and 233.1, 172.0 and 138.2 ps (1.4.1) at SS, TT and FF in the
-  project's own check, within 5 ps of the tree target, so the port budgets and the parent's balancing stand.
-* Hold at the ports (1.3.2): every functional data port keeps at least release 1.1's hold slack at FF, outputs
-  included (least margin +0.78 ps, ``m_axis_tdata[1]``).
-* Timing models: ``views/1.3.2/`` and ``views/1.4.1/``, written from each release's own database. A parent is to
-  be timed again with them; the port arcs of 1.3.2 against 1.3.1's are printed by ``make order-views-check``
+  next window, and before a line that completes a grid row until the filter has finished the frame before, at
+  most 75 C + 42 cycles after that frame's last pixel (C grid columns). A well-formed frame never waits.
+* Clock: the mean arrival of ``clk`` at the registers is 234.9 ps (1.3.3) and 230.7 ps (1.4.2) at SS in the
+  sign-off, and 233.3, 172.5 and 138.4 ps (1.3.3) and 232.0, 171.4 and 137.4 ps (1.4.2) at SS, TT and FF in the project's own
+  check, within 5 ps of the tree target, so the port budgets and the parent's balancing stand.
+* Hold at the ports (1.3.3): every functional data port keeps at least release 1.1's hold slack at FF, outputs
+  included (least margin +2.54 ps, ``m_axis_tdata[11]``).
+* Timing models: ``views/1.3.3/`` and ``views/1.4.2/``, written from each release's own database. A parent is to
+  be timed again with them; the port arcs of 1.3.3 against 1.3.1's are printed by ``make order-views-check``
   (``build/order/reports/arcs.txt``).
-* Power: 69.0 mW (1.3.2) and 51.5 mW (1.4.1) at TT in the sign-off; static drop 1.59% and 1.44% on VDD.
-* Scan: 16 chains of 651 or 652 flops (1.3.2) and 650 or 651 (1.4.1), the spare flops in one chain. Pattern
+* Power: 69.1 mW (1.3.3) and 51.8 mW (1.4.2) at TT in the sign-off; static drop 1.60% and 1.44% on VDD.
+* Scan: 16 chains of 651 or 652 flops (1.3.3) and 650 or 651 (1.4.2), the spare flops in one chain. Pattern
   sets are to be generated again for both.
-* Spares: a later metal-only change of the primary macro takes release 1.3.2's base, with its 806 spares in 62
-  clusters, and one of the derivative takes release 1.4.1's, with 780 in 60 clusters.
-* Names: ``make cover-names`` compares the derivative's views with release 1.3.2's: 129 GDS structures are
+* Spares: a later metal-only change of the primary macro takes release 1.3.3's base, with its 806 spares in 62
+  clusters, and one of the derivative takes release 1.4.2's, with 780 in 60 clusters.
+* Names: ``make cover-names`` compares the derivative's views with release 1.3.3's: 128 GDS structures are
   shared and identical, and no name is that of another object.
 
 Views

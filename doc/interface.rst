@@ -143,9 +143,13 @@ while ``m_axis_tready`` stays high. It is low:
 * for the same steps when a commit arrives while the block waits for a frame,
 * after a line that ends early, until the next line's window is loaded, for
   the time given in :doc:`specification`, Upsampler window,
-* in releases 1.3.2 and 1.4.1, also within a line while a window load waits
-  for a grid cell that the filter has not yet written (:doc:`specification`,
-  Grid read order),
+* from releases 1.3.2 and 1.4.1 on, also within a line while a window load
+  waits for a grid cell that the filter has not yet written
+  (:doc:`specification`, Grid read order),
+* in releases 1.3.3 and 1.4.2, before a line that completes a grid row
+  (y mod 32 = 31, or the last line) while the filter still finishes the frame
+  before, so that line starts at most 75 C + 42 cycles after that frame's last
+  pixel for C grid columns (:doc:`specification`, Window rows),
 * when the output buffer is full because ``m_axis_tready`` was low.
 
 The block weighs each input pixel by its luma, with the BT.2020 weights from

@@ -11,6 +11,14 @@ and by the commit that records that run.
      - signed-off run
      - run made at commit
      - recorded by commit
+   * - 1.4.2
+     - r24, in the development build
+     - 7f97b63
+     - RECORD_COMMIT
+   * - 1.3.3
+     - r24, in the development build
+     - 7f97b63
+     - RECORD_COMMIT
    * - 1.4.1
      - r22, in the development build; again in r23, one ``make signoff`` in a clean clone of acfaf52
      - 826d4d5
@@ -48,7 +56,118 @@ Releases 1.2, 1.3, 1.3.1 and 1.4 are built and signed off by ``make signoff`` at
 holds all six releases up to 1.4. From commit 17c7490 on the port hold step of the routed repair is mended, so a
 build of 1.2 or 1.3 from a later commit would not be the signed-off layout, and from commit 9b0b7d1 on the build
 holds releases 1.0, 1.1, 1.3.2 and 1.4.1. The makefiles of 1.2 to 1.3.1 (``grade/``, ``spare/``, ``eco/eco2.mk``)
-stay in the tree for that reason, outside ``make signoff`` and CI.
+stay in the tree for that reason, outside ``make signoff`` and CI. Releases 1.3.2 and 1.4.1 are built and signed
+off by ``make signoff`` at commit 02fe864 (run r23). From commit 57af78a on, ``order/order.mk`` and
+``cover/cover.mk`` build releases 1.3.3 and 1.4.2 in their place, and from commit 7f97b63 on the port hold step
+holds ports within 4 ps of their reference, so a later build of 1.3.2 would not be its signed-off layout.
+
+Release 1.4.2
+-------------
+
+Release 1.4.2 is release 1.4.1 with the window hold (:doc:`specification`, Window rows): a line that completes a
+grid row waits until the filter has finished the frame before, so a frame of short lines no longer overwrites
+the window-memory rows that the filter's tail of that frame still reads, and it is corrected from the complete
+grid. It is a new layout of the derivative on release 1.4's die and pins, and its abstract equals 1.4's byte for
+byte. The RTL change is ``cover/05_window_rows.patch``, and ``cover/06_window_rows_bench.patch`` adds the run
+``window_tail``.
+
+Release 1.4.2 is signed off by run r24 in the development build at commit 7f97b63: SIGNOFF PASS, 30 checks, with
+``--record`` (run record *r24: releases 1.3.3 and 1.4.2*).
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value (run r24)
+   * - setup at SS, func and shift
+     - +42.7 ps, +4,716.2 ps
+   * - hold at FF
+     - +4.4 ps (to a grid SRAM data pin), output ports +54.0 ps
+   * - throughput, latency
+     - 1.062 Gpixel/s (at least 1.06), 18 cycles
+   * - clock: sign-off mean; own check at SS, TT, FF; insertion and skew at SS
+     - 230.7 ps; 232.0, 171.4, 137.4 ps; 245.4 ps and 23.3 ps
+   * - cells
+     - 48,244 synthesized, 53,036 placed; SLVT 0; gated flops 98.3%
+   * - spares
+     - 60 clusters, 780 spares (1.47% of placed cells), every judged cell within 12.6 um
+   * - power at TT
+     - 51.8 mW (SRAMs 32.8 mW); standard cells 19.32 mW at full load, half load 54.7%, idle 7.9%
+   * - static drop
+     - VDD 1.44%, VSS 0.95%
+   * - wait before line 31 of a frame of short lines, ``window_tail`` and ``grid_tail``
+     - 1,833 cycles after line 30 (1,927 at three taps), 2,517 cycles after the last pixel of the frame before
+
+Changes for the integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A line that completes a grid row can wait for the filter's tail of the frame before, up to 75 C + 42 cycles
+  after that frame's last pixel (:doc:`specification`, Window rows). A well-formed frame never waits.
+* New timing models in ``views/1.4.2/``; the abstract, the strap places and the feed points are 1.4's.
+
+Open items
+~~~~~~~~~~
+
+Of the 430 cells inside the SRAM channels and halos, 230 lie more than 15 um from a cluster (up to 48.9 um). The worst hold at FF, 4.4 ps inside the block to a grid SRAM data pin, rests on the SRAMs' typical
+timing view. The sampled DRC has run only the sign-off's draw, 52 of 260 windows, without a judged marker. The
+bench's twelve runs take 69 s, over the 40 s that the sign-off's note asks for. The open items of 1.4.1 stay open.
+
+Release 1.3.3
+-------------
+
+Release 1.3.3 is release 1.3.2 with the window hold (:doc:`specification`, Window rows), laid out afresh on the
+die and pins that releases 1.1 to 1.3.2 share. Its abstract equals 1.2's byte for byte, so it is a drop-in for
+releases 1.2 to 1.3.2. It is built in ``build/order/tree`` from the patches of 1.3.2 and then
+``order/03_window_rows.patch`` and ``order/04_window_rows_bench.patch`` (``order/order.mk``), and signed off with
+``signoff/shale_blc_order.toml``. Its port hold step holds every port within 4 ps of release 1.1's hold slack at
+FF, and every data port keeps at least that slack.
+
+Release 1.3.3 is signed off by run r24 in the development build at commit 7f97b63: SIGNOFF PASS, 30 checks, with
+``--record`` (run record *r24: releases 1.3.3 and 1.4.2*).
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value (run r24)
+   * - setup at SS, func and shift
+     - +35.5 ps, +4,711.4 ps
+   * - hold at FF
+     - +6.6 ps (scan path between two spare flops), output ports +55.5 ps; every data port at or above 1.1's
+       slack, least margin +2.54 ps (``m_axis_tdata[11]``)
+   * - throughput, latency
+     - 1.219 Gpixel/s (at least 1.215), 18 cycles
+   * - clock: sign-off mean; own check at SS, TT, FF; insertion and skew at SS
+     - 234.9 ps; 233.3, 172.5, 138.4 ps; 251.8 ps and 32.5 ps
+   * - cells
+     - 50,067 synthesized, 56,458 placed; SLVT 0; gated flops 98.3%
+   * - spares
+     - 62 clusters, 806 spares (1.43% of placed cells), every judged cell within 11.8 um
+   * - power at TT
+     - 69.1 mW (SRAMs 46.6 mW); standard cells 22.91 mW at full load, half load 54.3%, idle 7.0%
+   * - static drop
+     - VDD 1.60%, VSS 1.15%
+   * - wait before line 31 of a frame of short lines, ``window_tail`` and ``grid_tail``
+     - 2,733 cycles after line 30 (2,827 at three taps), 3,417 cycles after the last pixel of the frame before
+
+Changes for the integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A line that completes a grid row can wait for the filter's tail of the frame before, as for 1.4.2.
+* New timing models in ``views/1.3.3/``, with every port's hold slack at FF at least 1.1's.
+* A new base: a later metal-only change takes release 1.3.3's base and its spares.
+
+Open items
+~~~~~~~~~~
+
+Of the 487 cells inside the SRAM channels and halos, 308 lie more than 15 um from a cluster (up to 49.4 um); no spare may stand in a channel. The sampled DRC has run only the sign-off's draw, 55 of 273 windows, without a judged marker. The
+bench's twelve runs take 71 s, over the 40 s that the sign-off's note asks for. The open items of 1.3.2 stay open.
 
 Release 1.4.1
 -------------

@@ -287,7 +287,10 @@ filter works on row i once row i + 2 is in the buffer (or once the frame's last
 row is), and it finishes row i before the downsampler writes row i + 6, which
 would overwrite row i - 2. The filter needs at most 25 cycles for the taps and
 12 for the division of each cell, and a grid row is measured over 32 lines of
-at least 128 pixels, so it keeps up with a margin of about one hundred.
+at least 128 pixels, so it keeps up with a margin of about one hundred. The
+next frame's first rows go into the same buffer while the filter still
+finishes the last three rows of a frame, and releases 1.3.3 and 1.4.2 hold
+them back until it has (`Window rows`_).
 
 Upsampler window
 ----------------
@@ -305,12 +308,13 @@ A line that ends early (TLAST before W pixels) can leave the next line's
 window unloaded. ``s_axis_tready`` is then held low until it is loaded, for
 at most 22 cycles counted from the cycle after the line's last pixel. In
 releases 1.3.2 and 1.4.1 a window load also waits for any cell that the filter
-has not yet written (`Grid read order (releases 1.3.2 and 1.4.1)`_). The wait
+has not yet written (`Grid read order`_). The wait
 after a short line then ends at most 22 cycles after the filter has written
 the cells of the next line's window, and so at most 75 C + 62 cycles after
 the last pixel of the frame before, where C is the number of grid columns
 (3,437 cycles at 45 columns). These are the only cases in which a frame's
-pixels wait for the upsampler.
+pixels wait for the upsampler. In releases 1.3.3 and 1.4.2 a line that
+completes a grid row also waits for the filter (`Window rows`_).
 
 Frame control
 -------------
@@ -954,15 +958,16 @@ Budgets. Four SRAMs draw 4 mW less than six for static drop. The standard cells 
 in release 1.0, because the channels shrink less than the die. The power ratios, the gated-flop share and the
 SLVT share are measured again on the routed derivative.
 
-Grid read order (releases 1.3.2 and 1.4.1)
-------------------------------------------
+Grid read order
+---------------
 
 Every pixel of a frame takes its gain from the complete grid of the frame before, whatever the frame's line
-lengths. A window load (a frame's first window, the next line's window or a column refill) reads a cell of
-the grid that the filter is still writing only once the filter has written that cell, and ``s_axis_tready``
-stays low while such a read waits. Release 1.3.2 is the function of release 1.3.1 with this order, laid out
-afresh with spare cells in its base, pin for pin a drop-in for releases 1.2 to 1.3.1. Release 1.4.1 is the
-derivative 1.4 with this order. Every other target stands as for the release it follows.
+lengths. From releases 1.3.2 and 1.4.1 on, a window load (a frame's first window, the next line's window or a
+column refill) reads a cell of the grid that the filter is still writing only once the filter has written that
+cell, and ``s_axis_tready`` stays low while such a read waits. Release 1.3.2 is the function of release 1.3.1
+with this order, laid out afresh with spare cells in its base, pin for pin a drop-in for releases 1.2 to 1.3.1.
+Release 1.4.1 is the derivative 1.4 with this order. Releases 1.3.3 and 1.4.2 keep it and add the window hold of
+`Window rows`_. Every other target stands as for the release it follows.
 
 Hazard. At the end of a frame the filter still has the last three grid rows to filter, because row i waits for
 row i + 2, and it takes 25 cycles a cell. The next frame's first lines are corrected from the rows before
@@ -987,19 +992,61 @@ Figures. The filter writes the last cell of a grid 75 C + 40 cycles after the fr
 the number of grid columns: 3,415 cycles at 45 columns and 2,590 at the derivative's 34 (run r22). A
 well-formed frame never waits: its first window reads grid rows 0 and 1, which are written before its gap,
 and its lines reach the tail rows thousands of cycles after the filter has written them. Its latency stays 18
-cycles, its gap at most 32 cycles and its rate one pixel a cycle. After a well-formed frame of 1440 x 160
-(five grid rows), lines of one pixel wait up to 517 cycles at four taps and 611 at three, and after one of
-1056 x 160 on the derivative (33 columns) up to 85 and 24 cycles. At 1440 x 164 and 1440 x 192 (six and seven
-grid rows) they reach each tail row after the filter has written it and wait at most 22 cycles, as after any
-short line.
+cycles, its gap at most 32 cycles and its rate one pixel a cycle. In releases 1.3.2 and 1.4.1, after a
+well-formed frame of 1440 x 160 (five grid rows), lines of one pixel wait up to 517 cycles at four taps and 611
+at three, and after one of 1056 x 160 on the derivative (33 columns) up to 85 and 24 cycles. At 1440 x 164 and
+1440 x 192 (six and seven grid rows) they reach each tail row after the filter has written it and wait at most
+22 cycles, as after any short line. In releases 1.3.3 and 1.4.2 line 31 of such a frame waits for the whole
+tail (`Window rows`_), and every later line then finds its cells written.
 
-Layout. Both releases are laid out afresh by the flow of release 1.3, each on the die and pins of the release
-it replaces, so the abstract is unchanged byte for byte: release 1.3.2 takes those of release 1.1, as 1.2 to
-1.3.1 did, and release 1.4.1 those of release 1.4, whose floorplan the build makes again from 1.4's own
-synthesis (``build/cover/base``). Both meet the tree target of releases 1.2 and 1.3 with a common trunk of one
-buffer at the root buffer of ``clk`` (``CLOCK_TRUNK_AT=root``). There the trunk's new wires are short, so the
-routed stage's reading of the mean, taken before they are routed, holds for the final layout (to 1.5 ps in run
-r22). A trunk at the pin, as in release 1.3, adds the long wire down to the root, which that reading misses.
+Layout. Releases 1.3.2 and 1.4.1, and releases 1.3.3 and 1.4.2 after them, are laid out afresh by the flow of
+release 1.3, each on the die and pins of the release it replaces, so the abstract is unchanged byte for byte:
+releases 1.3.2 and 1.3.3 take those of release 1.1, as 1.2 to 1.3.1 did, and releases 1.4.1 and 1.4.2 those of
+release 1.4, whose floorplan the build makes again from 1.4's own synthesis (``build/cover/base``). All four
+meet the tree target of releases 1.2 and 1.3 with a common trunk of one buffer at the root buffer of ``clk``
+(``CLOCK_TRUNK_AT=root``). There the trunk's new wires are short, so the routed stage's reading of the mean,
+taken before they are routed, holds for the final layout (to 1.5 ps in run r22). A trunk at the pin, as in
+release 1.3, adds the long wire down to the root, which that reading misses.
 
-Derivative. Release 1.4.1's views are checked against release 1.3.2's, since the chip takes those two
+Derivative. Release 1.4.2's views are checked against release 1.3.3's, since the chip takes those two
 macros, and no name in them is that of another object there.
+
+Window rows
+-----------
+
+A frame's grid is complete only once the filter's tail has read the last grid rows of that frame from the
+window memory. In releases 1.3.3 and 1.4.2 a line that completes a grid row (y mod 32 = 31, or the frame's last
+line) waits while the filter is still on the frame before: ``s_axis_tready`` stays low before its first pixel
+until the filter has written the last cell of that frame's grid. Such a line starts at most 75 C + 42 cycles
+after the last pixel of the frame before, where C is the number of grid columns (3,417 cycles at 45 columns).
+Release 1.3.3 is release 1.3.2 with this hold, and release 1.4.2 is release 1.4.1 with it. Every other target
+stands as for the release it follows.
+
+Hazard. The filter's tail filters grid rows R - 3 to R - 1 of a frame of R grid rows, and its taps read rows
+R - 5 to R - 1, five of the eight rows that the window memory holds. The next frame's grid row i goes to the
+words of row i % 8, so one of its first four grid rows always shares words with a row that the tail reads. Only
+the pixels of a line that completes a grid row lead to a window write. In a well-formed frame that line comes
+31 lines of at least 128 pixels after the first, long after the tail, but a frame of short lines reaches it
+sooner: with lines 0 to 30 of one pixel and a full line 31, grid row 0 is written from about 900 cycles after
+the frame starts. Without the hold the tail's last rows are then filtered in part from the next frame's cells,
+and that frame is corrected from them. Whether a write comes before a read of the same words depends on the
+timing: after a frame of 1440 x 288 (R = 9) the frame of short lines goes wrong from line 177, and after one of
+1440 x 416 or 1440 x 512 it does not. Releases 1.0 to 1.3.2, 1.4 and 1.4.1 have no such hold.
+
+Logic. The filter raises ``flt_tail`` while a frame that started during the filtering of the one before waits
+for its turn, and lowers it in the cycle after its last grid write of the frame before, when it starts the
+waiting frame. While ``flt_tail`` is high, frame control stops the stream at the last pixel of the line before
+a line that completes a grid row (``fc_last_stop``) and keeps it stopped between lines (``fc_line_ok``).
+``flt_tail`` rises only at the first pixel of a frame, so no such line is under way when it rises, and no
+window write of the next frame comes before the tail's last read. The grid read order stays. Of the filter's
+inputs, the tail shares only the window memory and the grid store with the next frame: its configuration is
+copied when it starts, and its row count of the frame before is ``ds_prev_done``. The RTL changes are
+``order/03_window_rows.patch`` for the block and ``cover/05_window_rows.patch`` for the derivative.
+
+Figures. A well-formed frame never waits: its line 31 comes at least 31 W cycles after its first pixel, while
+the tail ends 75 C + 40 cycles after the last pixel of the frame before, which is less for every panel width.
+Its latency stays 18 cycles, its gap at most 32 cycles and its rate one pixel a cycle. After a well-formed frame
+of 1440 x 288, line 31 of a frame of short lines starts 3,417 cycles after the frame's last pixel at four and at
+three taps, and after one of 1056 x 288 on the derivative 2,517 cycles after it. The wait after line 30 is then
+2,733 cycles (2,827 at three taps) on release 1.3.3 and 1,833 (1,927) on release 1.4.2 (run r24). The frames of
+one-pixel lines of run ``grid_tail`` wait as long, since their line 31 also completes a grid row.

@@ -137,8 +137,8 @@ a macro, and eleven of the twelve other runs catch it too. Eight of the twelve a
 a write to the other macro of its grid, and a ``write_blocks`` that ignored the macro passed; the pauses were
 picked to catch it.
 
-Grid read order (releases 1.3.2 and 1.4.1)
-------------------------------------------
+Grid read order
+---------------
 
 ``order/02_grid_reads_bench.patch`` and ``cover/04_grid_reads_bench.patch`` add run ``grid_tail``. It commits a
 configuration of 1440 x 160 (1056 x 160 on the derivative) with the curve 200 + 120k, every range, spatial and
@@ -155,35 +155,93 @@ since the design description holds twelve runs, after ``both_resets`` (``+test=b
 
    * - make target
      - tree
-     - result (run r22)
+     - result (run r24)
    * - ``order-bench-tail``
-     - release 1.3.2, four taps
-     - ``BENCH PASS``, longest wait 517 cycles
+     - release 1.3.3, four taps
+     - ``BENCH PASS``, longest wait 2,733 cycles
    * - ``order-bench-taps3``
-     - release 1.3.2 with ``SHALE_TAPS_X`` and ``SHALE_TAPS_Y`` 3
-     - ``BENCH PASS``, longest wait 611 cycles
+     - release 1.3.3 with ``SHALE_TAPS_X`` and ``SHALE_TAPS_Y`` 3
+     - ``BENCH PASS``, longest wait 2,827 cycles
    * - ``order-bench-case``
-     - the same two without ``order/01_grid_reads.patch``, which must fail
+     - the same two without ``order/01_grid_reads.patch`` and ``order/03_window_rows.patch``, which must fail
      - pixel mismatch in frame 4 at line 53 (four taps) and line 64 (three taps)
    * - ``cover-bench-tail``
-     - release 1.4.1, four taps
-     - ``BENCH PASS``, longest wait 85 cycles
+     - release 1.4.2, four taps
+     - ``BENCH PASS``, longest wait 1,833 cycles
    * - ``cover-bench-taps3``
-     - release 1.4.1 with three taps
-     - ``BENCH PASS``, longest wait 24 cycles
+     - release 1.4.2 with three taps
+     - ``BENCH PASS``, longest wait 1,927 cycles
    * - ``cover-bench-tail-case``
-     - the same two without ``cover/03_grid_reads.patch``, which must fail
+     - the same two without ``cover/03_grid_reads.patch`` and ``cover/05_window_rows.patch``, which must fail
      - pixel mismatch in frame 4 at line 81 (four taps) and line 96 (three taps)
 
-The run ``largest_panel`` fails on a read that is held off without a write to its macro, so on release 1.4.1
+The waits are those of line 31, which completes a grid row and so waits for the filter's tail (:doc:`specification`,
+Window rows). On releases 1.3.2 and 1.4.1, which have no window hold, the same run waited at most 517 and 85 cycles
+(run r22).
+
+The run ``largest_panel`` fails on a read that is held off without a write to its macro, so on release 1.4.2
 it also shows that none of its reads waits for the filter.
+
+Window rows
+-----------
+
+``order/04_window_rows_bench.patch`` and ``cover/06_window_rows_bench.patch`` add run ``window_tail``. It commits a
+configuration of 1440 x 288 (1056 x 288 on the derivative) with the curve 200 + 120k, every range, spatial and
+kernel entry 255 and a ratio of 1024. It then streams with ``s_axis_tvalid`` held high and ``m_axis_tready``
+high: two flat frames at 200, a frame at 200 whose last grid row is at 1000, and a frame of 288 lines, each with
+TLAST, whose line 31 is full and whose other lines have one pixel, at 0 up to line 31 and at 250 after it. After
+the settle time it repeats this with three scene frames and a frame of noise whose lines 0 to 30 have one pixel
+and whose later lines are full. The model corrects the last frame of each pass from the complete grid of the
+frame before. The run prints ``FIGURE window_tail_wait_cycles``, the longest time that ``s_axis_tready`` stayed
+low after a line of the last frame of a pass. ``+window_tail_width`` and ``+window_tail_height`` set another
+panel. The run goes alone as ``+test=window_tail``. In the sign-off's runs its last two flat frames follow
+``config_change`` (``+test=config_change +window_tail``): the first of them is then corrected with a gain of 1.0
+after the change of panel size, and the frame of short lines fails without the hold at the same lines. The whole
+run chained after ``grid_tail`` took the netlist simulation of that entry past the sign-off's 20 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - tree
+     - result (run r24)
+   * - ``order-bench-window``
+     - release 1.3.3, four taps
+     - ``BENCH PASS``, longest wait 2,733 cycles
+   * - ``order-bench-window-taps3``
+     - release 1.3.3 with three taps
+     - ``BENCH PASS``, longest wait 2,827 cycles
+   * - ``order-bench-window-case``
+     - the same two without ``order/03_window_rows.patch``, with the read order, which must fail
+     - pixel mismatch in frame 4 at line 177 (313 against 314) and line 192 (339 against 342)
+   * - ``order-bench-window-heights``
+     - release 1.3.3 at 320, 352, 384, 416, 512, 544, 576, 608, 640 and 3200 lines
+     - ``BENCH PASS`` at each, longest wait 2,733 or 2,734 cycles
+   * - ``cover-bench-window``
+     - release 1.4.2, four taps
+     - ``BENCH PASS``, longest wait 1,833 cycles
+   * - ``cover-bench-window-taps3``
+     - release 1.4.2 with three taps
+     - ``BENCH PASS``, longest wait 1,927 cycles
+   * - ``cover-bench-window-case``
+     - the same two without ``cover/05_window_rows.patch``, which must fail
+     - pixel mismatch in frame 4 at line 209 (373 against 375) and line 192
+   * - ``cover-bench-window-heights``
+     - release 1.4.2 at 320, 352, 384, 416, 512, 544, 576, 608, 640 and 2432 lines
+     - ``BENCH PASS`` at each, longest wait 1,833 or 1,834 cycles
+
+Without the hold the run fails at every height of the two lists except 416 and 512 lines, on both macros (run
+r24, on the case copies). On the derivative without the hold, the scene pass also puts out unknown pixels
+(from line 176 at 288 lines), which the fixed copies do not.
 
 Known weaknesses
 ----------------
 
-* The frames are small: no run covers a 1440-wide or a 3200-line panel. The model alone was compared with an
-  independent calculation at full size with a flat curve. The derivative's ``largest_panel`` covers its largest
-  panel, 1080 x 2520, against the same model; nothing independent checked the model at that size.
+* Most frames are small. Only ``grid_tail`` and ``window_tail`` use the widest panel, and only the height list
+  of ``window_tail`` reaches 3200 lines (``make order-bench-window-heights``), outside the sign-off's runs. The
+  model alone was compared with an independent calculation at full size with a flat curve. The derivative's
+  ``largest_panel`` covers its largest panel, 1080 x 2520, against the same model; nothing independent checked
+  the model at that size.
 * ``largest_panel`` needs the grid store's names in the RTL (a rename stops it compiling), and its pauses were
   picked from a sweep: a change to the filter's timing can bring its conflict counts to zero, and the run then
   fails until they are picked again. Frame 4's grid is written in full but not read back.
@@ -193,20 +251,20 @@ Known weaknesses
   or wrong load, but cannot tell a loaded commit from a withdrawn one.
 * Writes that land in a pending commit window are resolved by reading the staging registers back.
 * ``scan_out`` is not checked by the bench; the scan shift simulation covers the chains.
-* On the derivative, ``grid_tail`` without the read order gets only three pixels wrong (lines 81 and 82 of the
-  flat frame 4 and line 81 of the noise frame), so a small change to the filter's timing could hide the fault
-  from it.
+* On the derivative, ``grid_tail`` without the read order and the window hold gets only three pixels wrong
+  (lines 81 and 82 of the flat frame 4 and line 81 of the noise frame), so a small change to the filter's timing
+  could hide the fault from it.
 * No run makes a column refill wait for the filter, and none shows the hold of ``s_axis_tready`` within a line
   at a refill. A refill is first used 32 pixels after it starts, so only lines of 49 pixels or more use one,
   and such lines reach each tail row thousands of cycles after the filter has written it. The hold is there
   for the rule, and the argument rests on the tail's timing (:doc:`specification`, Grid read order).
-* The window memory keeps the rows of a frame's filter tail while the next frame's downsampler writes its own
-  rows into the same circular buffer. Lines of one pixel complete a grid row in about 700 cycles, so such a
-  frame can overwrite a row that the filter still reads for the frame before, at columns it reaches late in the
-  tail (the later columns of row 2 at 45 columns). The cells so computed are never read: a line reads the
-  columns near its pixels, and a line long enough to reach those columns completes its grid rows far later
-  than the filter. This was found by working through the RTL; no run reads such cells, and none checks a grid
-  after a frame of short lines.
+* With the window hold, ``grid_tail`` passes even when the grid store's refusal of unwritten cells is switched
+  off (a scratch copy of release 1.3.3, run r24): line 31 waits for the whole tail, and lines 0 to 30 find the
+  cells they read written. No run now shows the read order on its own, and it stands on the argument in
+  :doc:`specification`, Grid read order.
+* ``window_tail`` and the height lists cover panels of 288 to 3200 lines at the widest panel of each macro, and
+  three taps only at 288 lines. The hold itself does not depend on the panel: it waits for the filter's whole
+  tail, whatever rows the next frame would write.
 * The reset that meets the last grid write of a filter tail in run ``clk_reset`` is placed by a cycle count
   taken from a simulation of the RTL. A change to the filter's timing moves it off the write, and the lost reset
   of the grid write enable then survives the mutant draw again.

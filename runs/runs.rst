@@ -351,3 +351,18 @@ areas are those of the floorplan (the core is the die less the 1.08 um supply ri
      - 25,058 (1.3.2), 22,530 (1.4.1)
      - 25,766 (1.3.2), 23,202 (1.4.1)
      - :doc:`r23_clean_signoff`
+   * - r24
+     - 7f97b63
+     - releases 1.3.3 and 1.4.2, development build: the window hold on 1.3.2 and 1.4.1, run ``window_tail``, the
+       port hold step widened to 4 ps; 1.3.3 SIGNOFF PASS (30 checks), 1.4.2 SIGNOFF PASS (30 checks), both with
+       ``--record``; every further and own check of both passed
+     - +35.5 (1.3.3), +42.7 (1.4.2)
+     - 0
+     - +6.6 (1.3.3, FF), +4.4 (1.4.2, FF)
+     - 0
+     - 0
+     - 9,175 (1.3.3), 8,816 (1.4.2)
+     - 4,799 (1.3.3), 3,394 (1.4.2)
+     - 25,058 (1.3.3), 22,530 (1.4.2)
+     - 25,766 (1.3.3), 23,202 (1.4.2)
+     - :doc:`r24_window_rows`

@@ -39,21 +39,22 @@ shale_blc_cover,bench_activity_end_ns,145795
 shale_blc_cover,bench_activity_start_ns,53291.2
 shale_blc_cover,bench_frame_gap_cycles,21
 shale_blc_cover,bench_gpixels_per_s,1.0623
-shale_blc_cover,bench_grid_tail_wait_cycles,85
+shale_blc_cover,bench_grid_tail_wait_cycles,1833
 shale_blc_cover,bench_latency_cycles,18
-shale_blc_cover,cell_area_um2,8789.06
+shale_blc_cover,bench_window_tail_wait_cycles,1833
+shale_blc_cover,cell_area_um2,8816.34
 shale_blc_cover,core_area_um2,22529.9
 shale_blc_cover,die_area_um2,23201.6
 shale_blc_cover,excepted_endpoints,4543
 shale_blc_cover,exceptions,7
-shale_blc_cover,hold_slack_ns,0.003917
+shale_blc_cover,hold_slack_ns,0.004422
 shale_blc_cover,max_delays_ns,0.941
 shale_blc_cover,period_ns,0.941
-shale_blc_cover,power_mw,51.514
-shale_blc_cover,setup_slack_ns,0.03139
-shale_blc_cover,synth_cells,48762
+shale_blc_cover,power_mw,51.7899
+shale_blc_cover,setup_slack_ns,0.042712
+shale_blc_cover,synth_cells,48244
 shale_blc_cover,timed_endpoints,42978
-shale_blc_cover,wire_length_um,376690
+shale_blc_cover,wire_length_um,382362
 shale_blc_eco1,bench_activity_end_ns,145795
 shale_blc_eco1,bench_activity_start_ns,53291.2
 shale_blc_eco1,bench_frame_gap_cycles,21
@@ -94,21 +95,22 @@ shale_blc_order,bench_activity_end_ns,127931
 shale_blc_order,bench_activity_start_ns,47321.8
 shale_blc_order,bench_frame_gap_cycles,21
 shale_blc_order,bench_gpixels_per_s,1.219
-shale_blc_order,bench_grid_tail_wait_cycles,517
+shale_blc_order,bench_grid_tail_wait_cycles,2733
 shale_blc_order,bench_latency_cycles,18
-shale_blc_order,cell_area_um2,9150.01
+shale_blc_order,bench_window_tail_wait_cycles,2733
+shale_blc_order,cell_area_um2,9174.52
 shale_blc_order,core_area_um2,25057.8
 shale_blc_order,die_area_um2,25765.8
 shale_blc_order,excepted_endpoints,4543
 shale_blc_order,exceptions,7
-shale_blc_order,hold_slack_ns,0.004231
+shale_blc_order,hold_slack_ns,0.006561
 shale_blc_order,max_delays_ns,0.82
 shale_blc_order,period_ns,0.82
-shale_blc_order,power_mw,68.9873
-shale_blc_order,setup_slack_ns,0.048033
-shale_blc_order,synth_cells,49856
+shale_blc_order,power_mw,69.0743
+shale_blc_order,setup_slack_ns,0.035469
+shale_blc_order,synth_cells,50067
 shale_blc_order,timed_endpoints,43316
-shale_blc_order,wire_length_um,410606
+shale_blc_order,wire_length_um,398762
 shale_blc_spare,bench_activity_end_ns,127931
 shale_blc_spare,bench_activity_start_ns,47321.8
 shale_blc_spare,bench_frame_gap_cycles,21
