@@ -14,11 +14,11 @@ and by the commit that records that run.
    * - 1.4.2
      - r24, in the development build
      - 7f97b63
-     - RECORD_COMMIT
+     - 1309e78
    * - 1.3.3
      - r24, in the development build
      - 7f97b63
-     - RECORD_COMMIT
+     - 1309e78
    * - 1.4.1
      - r22, in the development build; again in r23, one ``make signoff`` in a clean clone of acfaf52
      - 826d4d5

@@ -54,8 +54,8 @@ and [views/1.4.2/](views/1.4.2/), and the integration notes, for a chip with bot
 
 | release | what it is | signed-off run | run made at commit | recorded by commit |
 |---|---|---|---|---|
-| 1.4.2 | 1.4.1 with the window hold, a new layout on 1.4's die and pins | r24, development build | 7f97b63 | RECORD_COMMIT |
-| 1.3.3 | 1.3.2 with the window hold, a new layout on 1.1's die and pins | r24, development build | 7f97b63 | RECORD_COMMIT |
+| 1.4.2 | 1.4.1 with the window hold, a new layout on 1.4's die and pins | r24, development build | 7f97b63 | 1309e78 |
+| 1.3.3 | 1.3.2 with the window hold, a new layout on 1.1's die and pins | r24, development build | 7f97b63 | 1309e78 |
 | 1.4.1 | 1.4 with the grid read order, a new layout on 1.4's die and pins | r22, development build; again in r23, one `make signoff` in a clean clone | 826d4d5 | dd09714 |
 | 1.3.2 | 1.3.1 with the grid read order and the mended port hold, a new layout on 1.1's die and pins | r22, development build; again in r23 | 9b0b7d1 | dd09714 |
 | 1.4 | `shale_blc_cover`, the cover-screen derivative | r20, development build; again in r21, a clean clone's build | 5bb5b08 | 3f2fc36 (r20), 345655c (r21) |
