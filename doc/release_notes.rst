@@ -12,7 +12,7 @@ and by the commit that records that run.
      - run made at commit
      - recorded by commit
    * - 1.4.2
-     - r24, in the development build
+     - r24, in the development build; again in r24's repeat, with the record compared
      - 7f97b63
      - 1309e78
    * - 1.3.3
@@ -72,7 +72,8 @@ byte. The RTL change is ``cover/05_window_rows.patch``, and ``cover/06_window_ro
 ``window_tail``.
 
 Release 1.4.2 is signed off by run r24 in the development build at commit 7f97b63: SIGNOFF PASS, 30 checks, with
-``--record`` (run record *r24: releases 1.3.3 and 1.4.2*).
+``--record`` (run record *r24: releases 1.3.3 and 1.4.2*), and again, with the figures compared with the record,
+in 31 checks.
 
 Main figures
 ~~~~~~~~~~~~
@@ -126,7 +127,10 @@ releases 1.2 to 1.3.2. It is built in ``build/order/tree`` from the patches of 1
 FF, and every data port keeps at least that slack.
 
 Release 1.3.3 is signed off by run r24 in the development build at commit 7f97b63: SIGNOFF PASS, 30 checks, with
-``--record`` (run record *r24: releases 1.3.3 and 1.4.2*).
+``--record`` (run record *r24: releases 1.3.3 and 1.4.2*). The repeat that compared the figures with the record
+passed every check but ``gatesim``, whose netlist run of the entry ``both_resets +grid_tail`` gave no verdict
+within the sign-off's 20 minutes beside the other sign-off; ``gatesim`` alone then passed, 24 of 24, that run
+taking 1,132 to 1,152 s.
 
 Main figures
 ~~~~~~~~~~~~
@@ -167,7 +171,9 @@ Open items
 ~~~~~~~~~~
 
 Of the 487 cells inside the SRAM channels and halos, 308 lie more than 15 um from a cluster (up to 49.4 um); no spare may stand in a channel. The sampled DRC has run only the sign-off's draw, 55 of 273 windows, without a judged marker. The
-bench's twelve runs take 71 s, over the 40 s that the sign-off's note asks for. The open items of 1.3.2 stay open.
+bench's twelve runs take 60 to 71 s, over the 40 s that the sign-off's note asks for. The netlist run of
+``both_resets +grid_tail`` takes about 19 of the sign-off's 20 minutes, and went over once. The open items of 1.3.2
+stay open.
 
 Release 1.4.1
 -------------

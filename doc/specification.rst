@@ -314,7 +314,9 @@ the cells of the next line's window, and so at most 75 C + 62 cycles after
 the last pixel of the frame before, where C is the number of grid columns
 (3,437 cycles at 45 columns). These are the only cases in which a frame's
 pixels wait for the upsampler. In releases 1.3.3 and 1.4.2 a line that
-completes a grid row also waits for the filter (`Window rows`_).
+completes a grid row also waits for the filter to finish the frame before,
+and so starts at most 75 C + 42 cycles after that frame's last pixel
+(`Window rows`_).
 
 Frame control
 -------------

@@ -166,6 +166,28 @@ The bench's twelve runs took 71 s on 1.3.3 and 69 s on 1.4.2, over the 40 s that
 the chained frames of ``window_tail`` and the waits of ``grid_tail``, which now last through the filter's tail,
 add to the 45 s of r22. The netlist simulation of every run ended within the sign-off's time-out.
 
+Repeat without ``--record``
+---------------------------
+
+Both sign-offs ran again at commit 8706cd4, whose code and configurations are those of 7f97b63, side by side on
+seven cores each in 65 min (at most 34.1 GB), and this time compared the figures with the record. Release 1.4.2:
+SIGNOFF PASS, 31 checks, ``record`` 22 of 22. Release 1.3.3: SIGNOFF FAIL on ``gatesim`` alone, 30 checks passed,
+``record`` 22 of 22:
+
+::
+
+    FAIL  gatesim      23 of 24 items passed, 3772 s
+            fail final/test=both_resets,grid_tail,period_ns=0.820: fails from seed1, seed2, seed3, ones: no
+            verdict after 20 minutes
+
+Every figure of both reports equals the first run's but the bench's time (60 s and 57 s). The netlist
+simulation of the entry ``both_resets +grid_tail`` had taken 959 to 976 s on the derivative in this run and
+964 s on the block in run r22, against the sign-off's time-out of 20 minutes for a run, with seven runs of each
+of two sign-offs side by side. On the block it went over in this run at all four initial states, and it did not
+in the first. ``signoff run signoff/shale_blc_order.toml --only gatesim -j 8`` then ran alone on the machine and
+passed, 24 of 24 in 41 min, with that entry at 1,132 to 1,152 s (against 964 s in run r22). The entry is to be
+shortened, or the sign-off given more time, before the next release.
+
 Own checks
 ----------
 
@@ -223,7 +245,7 @@ Not done
 --------
 
 Releases 1.0 and 1.1 were not signed off again; their inputs did not change, and their layouts were not built
-again in this run. The sign-offs of 1.3.3 and 1.4.2 ran with ``--record``, so none has yet compared their
-figures with the record, and no single ``make signoff`` of the four releases in a clean clone was run at this
-commit. The window-tail runs cover three taps only at 288 lines. The sampled DRC of both releases ran only the
+again in this run. No single ``make signoff`` of the four releases in a clean clone was run at this commit. The
+entry ``both_resets +grid_tail`` was not shortened, nor was the sign-off given more time, so a sign-off of 1.3.3
+beside another can still time out on it. The window-tail runs cover three taps only at 288 lines. The sampled DRC of both releases ran only the
 sign-off's draw.

@@ -355,7 +355,9 @@ areas are those of the floorplan (the core is the die less the 1.08 um supply ri
      - 7f97b63
      - releases 1.3.3 and 1.4.2, development build: the window hold on 1.3.2 and 1.4.1, run ``window_tail``, the
        port hold step widened to 4 ps; 1.3.3 SIGNOFF PASS (30 checks), 1.4.2 SIGNOFF PASS (30 checks), both with
-       ``--record``; every further and own check of both passed
+       ``--record``; every further and own check of both passed; a repeat with the record compared: 1.4.2
+       SIGNOFF PASS (31 checks), 1.3.3 all but ``gatesim`` (one netlist run past 20 minutes), which then passed
+       alone
      - +35.5 (1.3.3), +42.7 (1.4.2)
      - 0
      - +6.6 (1.3.3, FF), +4.4 (1.4.2, FF)

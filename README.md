@@ -18,7 +18,10 @@ frame's window writes never reach rows that the filter's tail still reads (speci
 1.3.3 and 1.4.2). Both are new layouts on the die and pins of the release they replace, with abstracts equal
 byte for byte, and release 1.3.3 keeps every data port at or above release 1.1's hold slack at FF. Releases
 1.3.3 and 1.4.2 each give **SIGNOFF PASS** (run r24, 30 checks, with `--record`) in the development build, and
-every further and own check passes on both ([runs/r24_window_rows.rst](runs/r24_window_rows.rst)).
+every further and own check passes on both ([runs/r24_window_rows.rst](runs/r24_window_rows.rst)). A repeat that
+compared the figures with the record gave SIGNOFF PASS for 1.4.2 (31 checks) and, for 1.3.3, every check but
+`gatesim`, whose netlist run of `both_resets +grid_tail` gave no verdict within the sign-off's 20 minutes.
+`gatesim` of 1.3.3 alone (`--only gatesim`) then passed, 24 of 24, that run taking 1,132 to 1,152 s.
 
 ## Targets
 
@@ -89,11 +92,13 @@ is gone.
 
 Open:
 
-- No sign-off of 1.3.3 and 1.4.2 has compared its figures with the record: run r24's sign-offs wrote them
-  (`--record`), and no single `make signoff` of the four releases in a clean clone has been run at this
-  commit (run r23 did so for 1.3.2 and 1.4.1).
-- The bench's twelve runs take 71 s on 1.3.3 and 69 s on 1.4.2, against the 40 s that the sign-off's note asks
-  for, since `window_tail` and the longer waits of `grid_tail` add to them.
+- The netlist run of the sign-off's entry `both_resets +grid_tail` takes 16 (1.4.2) to 19 (1.3.3) of the 20
+  minutes that the sign-off allows a run, and with two sign-offs side by side it went over once on 1.3.3 (run
+  r24's repeat). It is to be shortened, or the sign-off given more time, before the next release.
+- No single `make signoff` of the four releases in a clean clone has been run at this commit (run r23 did so
+  for 1.3.2 and 1.4.1).
+- The bench's twelve runs take 57 to 71 s on 1.3.3 and 1.4.2, against the 40 s that the sign-off's note asks
+  for, since the chained frames of `window_tail` add to them.
 - With the window hold, `grid_tail` passes even without the grid read order, so no run shows the read order on
   its own; it rests on the argument in [doc/verification.rst](doc/verification.rst), Known weaknesses, as does
   the hold within a line at a column refill.
