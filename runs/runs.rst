@@ -368,3 +368,18 @@ areas are those of the floorplan (the core is the die less the 1.08 um supply ri
      - 25,058 (1.3.3), 22,530 (1.4.2)
      - 25,766 (1.3.3), 23,202 (1.4.2)
      - :doc:`r24_window_rows`
+   * - r25
+     - b117d93
+     - simulation of releases 1.3.3 and 1.4.2 only, no layout: run ``window_tail`` at every panel width with a
+       probe of the filter's last grid write and of line 31; 2,642 runs, all ``BENCH PASS``; last grid write
+       at most 75 C + 47 cycles after the frame's last pixel, held line 31 at most 75 C + 49
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`r25_tail_bound`
