@@ -132,12 +132,12 @@ Release 1.3.3 replaces releases 1.3.1 and 1.3.2 in the primary pipe, and release
 1.4.1 in the cover-screen pipe (:doc:`specification`, Grid read order and Window rows). Each is a new layout on
 the die and pins of the release it replaces, and each abstract equals that release's byte for byte (``make
 order-views-check`` and ``make cover-views-check``), so the parent's floorplan, routing and supply stand. The
-figures of this section come from run r24.
+figures of this section come from run r24 where no other run is named.
 
 * Function: a frame of short lines right after a well-formed frame is corrected from the complete grid of that
   frame. ``s_axis_tready`` can then stay low after a short line until the filter has written the cells of the
   next window, and before a line that completes a grid row until the filter has finished the frame before, at
-  most 75 C + 42 cycles after that frame's last pixel (C grid columns). A well-formed frame never waits.
+  most 75 C + 49 cycles after that frame's last pixel (C grid columns, run r25). A well-formed frame never waits.
 * Clock: the mean arrival of ``clk`` at the registers is 234.9 ps (1.3.3) and 230.7 ps (1.4.2) at SS in the
   sign-off, and 233.3, 172.5 and 138.4 ps (1.3.3) and 232.0, 171.4 and 137.4 ps (1.4.2) at SS, TT and FF in the project's own
   check, within 5 ps of the tree target, so the port budgets and the parent's balancing stand.

@@ -148,8 +148,8 @@ while ``m_axis_tready`` stays high. It is low:
   (:doc:`specification`, Grid read order),
 * in releases 1.3.3 and 1.4.2, before a line that completes a grid row
   (y mod 32 = 31, or the last line) while the filter still finishes the frame
-  before, so that line starts at most 75 C + 42 cycles after that frame's last
-  pixel for C grid columns (:doc:`specification`, Window rows),
+  before, until at most 75 C + 49 cycles after that frame's last pixel for C
+  grid columns (:doc:`specification`, Window rows),
 * when the output buffer is full because ``m_axis_tready`` was low.
 
 The block weighs each input pixel by its luma, with the BT.2020 weights from

@@ -105,7 +105,7 @@ Main figures
 Changes for the integrator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A line that completes a grid row can wait for the filter's tail of the frame before, up to 75 C + 42 cycles
+* A line that completes a grid row can wait for the filter's tail of the frame before, up to 75 C + 49 cycles
   after that frame's last pixel (:doc:`specification`, Window rows). A well-formed frame never waits.
 * New timing models in ``views/1.4.2/``; the abstract, the strap places and the feed points are 1.4's.
 

@@ -310,12 +310,12 @@ at most 22 cycles counted from the cycle after the line's last pixel. In
 releases 1.3.2 and 1.4.1 a window load also waits for any cell that the filter
 has not yet written (`Grid read order`_). The wait
 after a short line then ends at most 22 cycles after the filter has written
-the cells of the next line's window, and so at most 75 C + 62 cycles after
+the cells of the next line's window, and so at most 75 C + 69 cycles after
 the last pixel of the frame before, where C is the number of grid columns
-(3,437 cycles at 45 columns). These are the only cases in which a frame's
+(3,444 cycles at 45 columns). These are the only cases in which a frame's
 pixels wait for the upsampler. In releases 1.3.3 and 1.4.2 a line that
 completes a grid row also waits for the filter to finish the frame before,
-and so starts at most 75 C + 42 cycles after that frame's last pixel
+and that wait ends at most 75 C + 49 cycles after that frame's last pixel
 (`Window rows`_).
 
 Frame control
@@ -990,16 +990,17 @@ pixels until its column is needed, and the hold stops the stream two cycles afte
 overtakes its refill. The RTL changes are ``order/01_grid_reads.patch`` for the block and
 ``cover/03_grid_reads.patch`` for the derivative, whose macro index is one bit.
 
-Figures. The filter writes the last cell of a grid 75 C + 40 cycles after the frame's last pixel, where C is
-the number of grid columns: 3,415 cycles at 45 columns and 2,590 at the derivative's 34 (run r22). A
-well-formed frame never waits: its first window reads grid rows 0 and 1, which are written before its gap,
-and its lines reach the tail rows thousands of cycles after the filter has written them. Its latency stays 18
-cycles, its gap at most 32 cycles and its rate one pixel a cycle. In releases 1.3.2 and 1.4.1, after a
-well-formed frame of 1440 x 160 (five grid rows), lines of one pixel wait up to 517 cycles at four taps and 611
-at three, and after one of 1056 x 160 on the derivative (33 columns) up to 85 and 24 cycles. At 1440 x 164 and
-1440 x 192 (six and seven grid rows) they reach each tail row after the filter has written it and wait at most
-22 cycles, as after any short line. In releases 1.3.3 and 1.4.2 line 31 of such a frame waits for the whole
-tail (`Window rows`_), and every later line then finds its cells written.
+Figures. The filter writes the last cell of a grid at most 75 C + 47 cycles after the frame's last pixel, where C
+is the number of grid columns: 75 C + 40 cycles unless the last grid column is 4 or 8 pixels wide, 75 C + 47 when
+it is 4 pixels wide and 75 C + 43 when it is 8. That is 3,415 cycles at 45 columns and 2,590 at the derivative's 34
+(runs r22 and r25). A well-formed frame never waits: its first window reads grid rows 0 and 1, which are written
+before its gap, and its lines reach the tail rows thousands of cycles after the filter has written them. Its
+latency stays 18 cycles, its gap at most 32 cycles and its rate one pixel a cycle. In releases 1.3.2 and 1.4.1,
+after a well-formed frame of 1440 x 160 (five grid rows), lines of one pixel wait up to 517 cycles at four taps and
+611 at three, and after one of 1056 x 160 on the derivative (33 columns) up to 85 and 24 cycles. At 1440 x 164 and
+1440 x 192 (six and seven grid rows) they reach each tail row after the filter has written it and wait at most 22
+cycles, as after any short line. In releases 1.3.3 and 1.4.2 line 31 of such a frame waits for the whole tail
+(`Window rows`_), and every later line then finds its cells written.
 
 Layout. Releases 1.3.2 and 1.4.1, and releases 1.3.3 and 1.4.2 after them, are laid out afresh by the flow of
 release 1.3, each on the die and pins of the release it replaces, so the abstract is unchanged byte for byte:
@@ -1016,13 +1017,14 @@ macros, and no name in them is that of another object there.
 Window rows
 -----------
 
-A frame's grid is complete only once the filter's tail has read the last grid rows of that frame from the
-window memory. In releases 1.3.3 and 1.4.2 a line that completes a grid row (y mod 32 = 31, or the frame's last
-line) waits while the filter is still on the frame before: ``s_axis_tready`` stays low before its first pixel
-until the filter has written the last cell of that frame's grid. Such a line starts at most 75 C + 42 cycles
-after the last pixel of the frame before, where C is the number of grid columns (3,417 cycles at 45 columns).
-Release 1.3.3 is release 1.3.2 with this hold, and release 1.4.2 is release 1.4.1 with it. Every other target
-stands as for the release it follows.
+A frame's grid is complete only once the filter's tail has read the last grid rows of that frame from the window
+memory. In releases 1.3.3 and 1.4.2 a line that completes a grid row (y mod 32 = 31, or the frame's last line)
+waits while the filter is still on the frame before: ``s_axis_tready`` stays low before its first pixel until the
+filter has written the last cell of that frame's grid. The hold lets such a line start at most 75 C + 49 cycles
+after the last pixel of the frame before, where C is the number of grid columns (3,424 cycles at 45 columns). The
+line still waits for its window after a short line (`Upsampler window`_), which on a narrow panel can end later
+than the hold. Release 1.3.3 is release 1.3.2 with this hold, and release 1.4.2 is release 1.4.1 with it. Every
+other target stands as for the release it follows.
 
 Hazard. The filter's tail filters grid rows R - 3 to R - 1 of a frame of R grid rows, and its taps read rows
 R - 5 to R - 1, five of the eight rows that the window memory holds. The next frame's grid row i goes to the
@@ -1045,10 +1047,15 @@ inputs, the tail shares only the window memory and the grid store with the next 
 copied when it starts, and its row count of the frame before is ``ds_prev_done``. The RTL changes are
 ``order/03_window_rows.patch`` for the block and ``cover/05_window_rows.patch`` for the derivative.
 
-Figures. A well-formed frame never waits: its line 31 comes at least 31 W cycles after its first pixel, while
-the tail ends 75 C + 40 cycles after the last pixel of the frame before, which is less for every panel width.
-Its latency stays 18 cycles, its gap at most 32 cycles and its rate one pixel a cycle. After a well-formed frame
-of 1440 x 288, line 31 of a frame of short lines starts 3,417 cycles after the frame's last pixel at four and at
-three taps, and after one of 1056 x 288 on the derivative 2,517 cycles after it. The wait after line 30 is then
-2,733 cycles (2,827 at three taps) on release 1.3.3 and 1,833 (1,927) on release 1.4.2 (run r24). The frames of
-one-pixel lines of run ``grid_tail`` wait as long, since their line 31 also completes a grid row.
+Figures. A well-formed frame never waits: its line 31 comes at least 31 W cycles after its first pixel, while the
+tail ends at most 75 C + 47 cycles after the last pixel of the frame before, which is less for every panel width.
+Its latency stays 18 cycles, its gap at most 32 cycles and its rate one pixel a cycle. After a well-formed frame of
+1440 x 288, line 31 of a frame of short lines starts 3,417 cycles after the frame's last pixel at four and at three
+taps, and after one of 1056 x 288 on the derivative 2,517 cycles after it. The wait after line 30 is then 2,733
+cycles (2,827 at three taps) on release 1.3.3 and 1,833 (1,927) on release 1.4.2 (run r24). The frames of one-pixel
+lines of run ``grid_tail`` wait as long, since their line 31 also completes a grid row. Over every panel width at
+160 lines, and at 164 to 400 lines and at 3,200 (2,432 on the derivative) for a few widths, a held line 31 started
+two cycles after the filter's last grid write, at most 75 C + 49 cycles after the last pixel of the frame before,
+at four and at three taps on both macros. On panels of at most 256 pixels (224 at three taps) the hold had ended
+before line 30 did, and line 31 started 22 cycles (19 at three taps) after line 30, when its window was loaded (run
+r25).
